@@ -1,5 +1,12 @@
 .DEFAULT_GOAL := all
 
+# CONTENT DATES
+# A fresh checkout dates every file now, so the stages kept in build/ would all
+# run again. Each file whose content the build folder has seen before gets that
+# date back, and make then reruns only the stages whose inputs changed. A stage
+# is forced with make -B or by deleting its output, never with touch.
+CONTENT_DATES := $(shell python3 flow/content_dates.py --record build/.content/dates.json)
+
 include tools/tools.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -24,6 +31,7 @@ LANE_LIB_SLOW ?= $(LANE_DIR)/pnr/bdu_lane_slow.lib
 -include flow/top.mk
 -include tools/checks.mk
 -include tools/scan.mk
+-include flow/handoff.mk
 
 all: synth-lane synth-top
 
@@ -128,31 +136,6 @@ signoff:
 	done; \
 	exit $$status
 
-# HAND-OFF
-# The views chip integration takes, from the last whole sign-off run of each level.
-HANDOFF_DIR ?= build/handoff
-HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-handoff:
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
-	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
-	cp $(TOP_DIR)/pnr/final.gds $(HANDOFF_DIR)/gds/bdu_top.gds
-	cp $(LANE_DIR)/pnr/final.gds $(HANDOFF_DIR)/gds/bdu_lane.gds
-	cp $(LANE_DIR)/pnr/bdu_lane.lef $(HANDOFF_DIR)/lef/
-	cp $(LANE_DIR)/pnr/bdu_lane_slow.lib $(LANE_DIR)/pnr/bdu_lane_typ.lib $(LANE_DIR)/pnr/bdu_lane_fast.lib $(HANDOFF_DIR)/lib/
-	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/netlist/bdu_top.v
-	cp $(LANE_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/netlist/bdu_lane.v
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/bdu_top_$$corner.spef || exit 1; \
-	  cp $(LANE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/bdu_lane_$$corner.spef || exit 1; \
-	done
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	cp $(FLAT_DIR)/flat_timing.rpt $(FLAT_DIR)/flat_clock_slow.rpt $(FLAT_DIR)/flat_clock_fast.rpt $(HANDOFF_DIR)/reports/
-	cp $(TOP_SIGNOFF)/report.json $(HANDOFF_DIR)/reports/signoff_bdu_top.json
-	cp $(LANE_SIGNOFF)/report.json $(HANDOFF_DIR)/reports/signoff_bdu_lane.json
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST
-
 # CONSTRAINTS BEFORE LAYOUT
 early-lane: $(LANE_NETLIST)
 	signoff run signoff/bdu_lane.toml --early $(LANE_NETLIST) --out build/signoff_early/bdu_lane
@@ -160,4 +143,4 @@ early-lane: $(LANE_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/bdu_top.toml --early $(TOP_NETLIST) --out build/signoff_early/bdu_top
 
-.PHONY: handoff check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top
+.PHONY: check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top
