@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common/platform.tcl
+source [file dirname [info script]]/common/spares.tcl
 
 read_physical_views
 read_lef $::env(LANE_LEF)
@@ -27,7 +28,7 @@ set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 set area [expr {$die_width * $die_height}]
 check {$aspect >= 1.330 && $aspect <= 1.337} [format "die aspect %.4f within 1.330 to 1.337" $aspect]
-check {$area <= 7.0e6} [format "die area %.0f um2 at most 7000000" $area]
+check {$area <= 4.94e6} [format "die area %.0f um2 at most 4940000, the frozen outline" $area]
 
 # LANES
 set expected {
@@ -111,11 +112,12 @@ dict for {side channel} $channels {
     set b [$inst getBBox]
     if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1
         && ![string match sg13g2_buf_* [[$inst getMaster] getName]]
-        && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        && ![string match sg13g2_inv_* [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]} {
       lappend logic [$inst getName]
     }
   }
-  check {[llength $logic] == 0} "$side channel holds repeaters only ([llength $logic] other cells [lrange $logic 0 4])"
+  check {[llength $logic] == 0} "$side channel holds repeaters and spares only ([llength $logic] other cells [lrange $logic 0 4])"
 }
 
 foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
@@ -247,11 +249,17 @@ foreach index {16 17} {
 
 set plain 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr plain
   }
 }
-check {$plain == 0} "every flop is a scan flop ($plain plain)"
+check {$plain == 0} "every flop but the spares is a scan flop ($plain plain)"
+
+# SPARE CELLS
+set spare_faults [spare_faults]
+check {[llength $spare_faults] == 0} "spare inputs tied, outputs open ([llength $spare_faults] faults [lrange $spare_faults 0 2])"
+set spare_cover [spare_cover_um]
+check {$spare_cover <= 150.0} [format "spare groups cover the spine and channel rows within %.1f um, limit 150" $spare_cover]
 
 if {$failures > 0} {
   puts "$failures checks failed"

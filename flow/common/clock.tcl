@@ -23,13 +23,15 @@ proc bank_captures {bank} {
 # CLOCK REPORT
 # Insertion and skew are taken midway between the early and late arrival,
 # which is the arrival without derate, over every flop and SRAM clock pin.
+# Spare flops have their clock tied low and are left out.
 # The bank figure is the late A_CLK less the earliest capture flop, derate
 # included, and is positive when the bank is clocked after its flops.
 proc report_lane_clock {banks file} {
   set channel [open $file w]
   set registers {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {![string match RM_* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
       lappend registers $pin
     }
   }

@@ -52,7 +52,62 @@ proc driver_input_net {net} {
   error "no driver on [$net getName]"
 }
 
+# A tree net may take a bank buffer only while it keeps at most the cluster
+# size of loads, counted after the leaves that the moves leave empty are
+# removed below. Where every such net is full, the best one's driver is
+# cloned, so that the bank keeps the same depth in the tree.
 set banks [get_cells -filter "ref_name == $inverse_table_master"]
+set moved_pins {}
+foreach bank $banks {
+  foreach pin [bank_captures $bank] {
+    dict set moved_pins [[$block findITerm [get_full_name $pin]] getName] 1
+  }
+}
+foreach bank [get_cells -filter "ref_name == $inverse_table_master || ref_name == $jacobian_master"] {
+  dict set moved_pins [[[$block findInst [get_full_name $bank]] findITerm A_CLK] getName] 1
+}
+
+proc kept_loads {net} {
+  set kept 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $::moved_pins [$iterm getName]]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf* [$inst getName]] && [kept_loads [[$inst findITerm X] getNet]] == 0} {
+      continue
+    }
+    incr kept
+  }
+  return $kept
+}
+
+proc tap_with_room {nets} {
+  foreach net $nets {
+    if {[kept_loads $net] < $::clock_cluster_size} {
+      return $net
+    }
+  }
+  set tap [lindex $nets 0]
+  set driver [driver_of $tap]
+  set parent [[$driver findITerm A] getNet]
+  if {[kept_loads $parent] >= $::clock_cluster_size} {
+    error "no tree net with room for a bank buffer among [lmap net $nets {$net getName}] or above"
+  }
+  set clone [add_clock_buffer [[$driver getMaster] getName] [$tap getName]_clone $parent [$driver getLocation]]
+  puts "[$tap getName] full, its driver cloned onto [$parent getName]"
+  return $clone
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on [$net getName]"
+}
+
 set old_leaves {}
 set bank_nets {}
 foreach bank $banks {
@@ -67,7 +122,7 @@ foreach bank $banks {
     lappend old_leaves [$iterm getNet]
     dict incr taps [driver_input_net [driver_input_net [$iterm getNet]]]
   }
-  set tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $taps] 0]
+  set tap [tap_with_room [dict keys [lsort -stride 2 -index 1 -integer -decreasing $taps]]]
 
   set name [string map {\\ {} [ _ ] {} . _} [get_full_name $bank]]_clock
   set clock_pin [$bank_inst findITerm A_CLK]
@@ -140,17 +195,19 @@ foreach inst [$block getInsts] {
 foreach bank [get_cells -filter "ref_name == $jacobian_master"] {
   set clock_pin [[$block findInst [get_full_name $bank]] findITerm A_CLK]
   lassign [centre [list $clock_pin]] pin_x pin_y
-  set nearest ""
-  set best 1e12
+  set by_distance {}
   foreach leaf $register_leaves {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
+    lappend by_distance [list $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  }
+  set by_distance [lsort -integer -index 1 $by_distance]
+  set tap [tap_with_room [lmap entry $by_distance {[[lindex $entry 0] findITerm A] getNet}]]
+  foreach entry $by_distance {
+    lassign $entry nearest best
+    if {[[$nearest findITerm A] getNet] eq $tap} {
+      break
     }
   }
-  set tap [[$nearest findITerm A] getNet]
   set name [string map {\\ {} [ _ ] {} . _} [get_full_name $bank]]_clock
   lappend old_leaves [$clock_pin getNet]
   lassign [$nearest getLocation] leaf_x leaf_y

@@ -64,6 +64,11 @@ set place_density 0.80
 set bank_strip_depth 15.12              ;# four rows
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set report_path_count 20
+set spare_pitch 200.0                   ;# um, see the floorplan notes
+set spare_radius 150.0
+set spare_masters {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21o_2 sg13g2_mux2_2 sg13g2_dfrbp_1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8                  ;# the library's fanout limit
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
