@@ -32,6 +32,7 @@ LANE_LIB_SLOW ?= $(LANE_DIR)/pnr/bdu_lane_slow.lib
 -include tools/checks.mk
 -include tools/scan.mk
 -include flow/handoff.mk
+-include flow/budgets.mk
 
 all: synth-lane synth-top
 

@@ -3,117 +3,436 @@ Glaslyn-BDU integration notes
 
 The unit is handed over as one hard block, ``bdu_top``, a 2,565.60 x
 1,924.02 um die (4.94 mm2) that holds four placed copies of the hardened
-lane ``bdu_lane``. These notes give what chip integration needs to place,
-power, clock and time it. Ports and registers are specified in
-doc/interface.rst and the floorplan in doc/floorplan.rst.
+lane ``bdu_lane`` around a central spine. These notes give what chip
+integration needs to place, power, clock, time and test it. Ports and
+registers are specified in "Glaslyn-BDU interface" and the floorplan in
+"Glaslyn-BDU floorplan".
+
+Every figure names the run that gave it, by its name in the run table, and
+will be refreshed from the release run. Most come from the passing sign-off
+runs ``lane-signoff-pass`` and ``top-signoff-pass`` (run record "Sign-off of
+the top", section "Passing run") and from ``handoff-budgets`` and
+``scan-description`` (run record "Hand-off budgets and scan description").
 
 Hand-off
 --------
 
-``make handoff`` collects the views into ``build/handoff/`` from the last
-whole sign-off run of each level, with a SHA-256 manifest.
+``make handoff`` collects the views from the last whole sign-off run of each
+level into ``build/handoff/`` with a SHA-256 manifest. ``make
+handoff-budgets`` and ``make scan-description`` write the budgets and the
+scan description into ``build/handoff_extra/``. The abstract and timing
+views of the whole block are written into ``build/bdu_top/views/`` and are
+not yet collected by ``make handoff``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Directory
-     - Contents
-   * - ``gds/``
-     - ``bdu_top.gds`` with the four lanes in it, and ``bdu_lane.gds``
-   * - ``lef/``
-     - lane abstract, written from the routed lane
-   * - ``lib/``
-     - lane timing models at the slow, typical and fast corners, each
-       written in a session of its own without port drivers
-   * - ``netlist/``
-     - final netlists of the top and of the lane
-   * - ``spef/``
-     - parasitics of each level at each corner, as sign-off extracted them
-   * - ``sdc/``
-     - constraints of both levels in the ``func`` and ``shift`` modes
-   * - ``reports/``
+   * - Item
+     - Files
+   * - layout
+     - ``bdu_top.gds`` with the four lanes in it, ``bdu_lane.gds``
+   * - abstracts
+     - ``bdu_top.lef``, ``bdu_lane.lef``
+   * - timing views
+     - ``bdu_top_{func,shift}_{slow,typ,fast}.lib``,
+       ``bdu_lane_{slow,typ,fast}.lib``
+   * - netlists
+     - ``bdu_top.v``, ``bdu_lane.v``, the final netlists of the sign-off runs
+   * - parasitics
+     - ``bdu_{top,lane}_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef``
+   * - constraints
+     - ``bdu_{top,lane}_{func,shift,interfaces}.sdc``
+   * - budgets
+     - ``bdu_top_ports.tcl``, ``bdu_lane_ports.tcl``,
+       ``bdu_top_clock_latency_{slow,fast}.sdc``
+   * - scan description
+     - ``bdu_top_scan.json``, ``bdu_top_scan.txt``
+   * - reports
      - flat timing over both levels in both modes at both corners, the flat
-       clock figures, and each level's sign-off report
+       clock figures, each level's sign-off report
 
 Flat timing reads the top's netlist and SPEF, links each lane instance to
 the lane's netlist and reads the lane's SPEF under it. ``make
-flat-timing-top`` repeats it.
+flat-timing-top`` repeats it. In ``top-signoff-pass`` it gave a setup WNS of
+0.627 ns (func, slow) and a hold WNS of 0.036 ns (func, fast), and 4.131 ns
+and 0.072 ns in the shift mode.
 
-Placement and pins
-------------------
+Pins and routing over the block
+-------------------------------
 
-Ingress pins stand on the west edge and egress pins on the east edge, both
-in the channel between the north and south lanes, on Metal3 and Metal5 one
-track apart. Clocks, resets, AHB-Lite and scan pins stand on the south edge
-within the spine, on Metal4. Signals inside the block use Metal1 to Metal5,
-so the chip may route over the block on TopMetal1 and TopMetal2 only where
-the top's grid leaves room.
+Every signal pin is on the die edge. The ingress and egress pins stand in
+the channel between the north and south lanes, and all others on the south
+edge within the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place (um)
+   * - ``in_valid``, ``in_data[43:0]``
+     - west
+     - Metal3
+     - y = 948.78 to 974.82
+   * - ``in_pair``, ``in_data[87:44]``
+     - west
+     - Metal5
+     - the same tracks
+   * - ``out_valid``, ``out_data[33:0]``
+     - east
+     - Metal3
+     - y = 950.88 to 972.72
+   * - ``out_pair``, ``out_data[67:34]``
+     - east
+     - Metal5
+     - the same tracks
+   * - ``clk``
+     - south
+     - Metal4
+     - x = 1,282.56
+   * - ``hclk``, ``hresetn``, AHB-Lite
+     - south
+     - Metal4
+     - x = 1,189.44 to 1,277.76, two tracks apart
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - Metal4
+     - x = 1,286.40 to 1,322.88, two tracks apart
+   * - ``VDD``, ``VSS``
+     - west and east
+     - TopMetal2
+     - 37 VDD and 38 VSS straps, 4.0 um wide at a 50.4 um pitch, across
+       the whole width
+
+Signals inside the block use Metal1 to Metal5 at both levels, and the chip
+must keep out of these layers over the whole outline. TopMetal1 carries the
+lanes' supply straps over each lane and the top's stripes over the spine
+and channels. TopMetal2 carries the block's straps. The chip may therefore
+route over the block only on TopMetal2, parallel to the straps and in the
+gaps between them, where the abstract leaves the tracks free. We have not
+tried a chip route over the block.
 
 Power
 -----
 
-The block's supplies ``VDD`` and ``VSS`` are its TopMetal2 straps, which the
-chip grid must join. The top's grid drops 0.26% and a lane's 0.07% on the
-testbench's workload (258 mW for the unit at the typical corner), measured
-with the TopMetal2 straps as ideal supplies. The drop from the chip's pads to
-those straps is the chip's, and the unit's limit of 3% is shared as 1.0% for
-the top grid and 2.0% inside a lane.
+The block's supply pins are its horizontal TopMetal2 straps, which reach
+both the west and the east edge. The chip grid must join every strap. No
+supply pin lies on a lower layer.
 
-Clocks and budgets
-------------------
+Both levels were signed off with their straps as ideal supplies. The lane
+was fed at its own TopMetal1 pins and the top at its TopMetal2 straps, with
+the lanes' current drawn at their TopMetal1 pins. The unit's 3% static drop
+is shared as 1.0% for the top grid and 2.0% inside a lane, and it ends at
+the straps. The drop from the chip's pads or bumps to the straps is not in
+it and must be covered by the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power on the testbench's workload, typical corner
+     - 258 mW (251 mW in the SRAMs)
+     - ``top-signoff-pass``
+   * - supply current at 1.2 V, from that power
+     - about 215 mA
+     - derived
+   * - static drop, top grid (VDD, VSS)
+     - 0.262%, 0.198% (limit 1.0%)
+     - ``top-signoff-pass``
+   * - static drop, inside a lane
+     - 0.065% (limit 2.0%)
+     - ``lane-signoff-pass``
+   * - sum of both levels
+     - 0.327% (limit 3%)
+     - ``make check-currents`` on both runs
+
+DC current density stays within the technology LEF's limits on every layer
+of both grids (``make check-currents`` on both runs).
+
+Clocks
+------
+
+``clk`` enters at the south edge of the spine and drives the four lane clock
+pins and the top's own flops through a trunk and an H. ``hclk`` clocks only
+the AHB-Lite slave and the fabric side of the bridge in the spine. The two
+clocks are asynchronous.
+
+The insertion below runs from each clock port to every flop and SRAM clock
+pin of both levels, with extracted wires and without derate. The mean at
+the unit's own registers is the reference of every port budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period
-     - Mean insertion, slow
-     - Mean insertion, fast
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean at the top's registers (ns)
    * - ``clk``
-     - 8.0 ns
-     - 2.31 ns
-     - 0.98 ns
+     - slow
+     - 9,182
+     - 2.194
+     - 2.428
+     - 2.311
+   * - ``clk``
+     - fast
+     - 9,182
+     - 0.918
+     - 1.020
+     - 0.983
    * - ``hclk``
-     - 20.0 ns
-     - 0.53 ns
-     - 0.22 ns
+     - slow
+     - 143
+     - 0.523
+     - 0.540
+     - 0.530
+   * - ``hclk``
+     - fast
+     - 143
+     - 0.214
+     - 0.222
+     - 0.218
 
-The insertion to any flop or SRAM clock pin is at most 2.43 ns at the slow
-corner, against the 5.1 ns that the chip root allows, and the skew over both
-levels is 0.234 ns. The chip root balances the unit against the link
-receiver and packer next door with these figures.
+The ``clk`` figures are those of ``make clock-check-top`` on
+``top-signoff-pass`` and ``lane-signoff-pass``. That check leaves ``hclk``
+out, so ``handoff-budgets`` measured both clocks again in the same way, and
+its ``clk`` figures equal the check's. The skew over both levels is
+0.234 ns at the slow corner and 0.102 ns at the fast one, against 0.7 ns,
+and each lane's clock pin is reached 0.818 to 0.825 ns after the ``clk``
+pin (slow).
 
-Port budgets count from the mean clock arrival at the unit's registers:
+The chip root balances the unit against the link receiver and packer next
+door. For that it treats the unit's ``clk`` pin as a sink whose own
+insertion is the range above, which
+``bdu_top_clock_latency_{slow,fast}.sdc`` states as ``set_clock_latency
+-min`` and ``-max`` on the unit's clock pins. The insertion falls by
+1.33 ns from the slow to the fast corner, so a balance struck at one corner
+must be checked for hold at the other. A timing view that states the block's
+clock tree paths already holds these figures, so the latency files serve the
+balancing only and must not be added to timing through such a view.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each lane holds 26 clock gates, each a ``bdu_clock_gate`` wrapper around
+``sg13g2_slgcp_1``, so the unit holds 104. A lane works at half rate, and
+every register that holds a ray's own data keeps it for two cycles and
+loads on the ray's valid pulse. The gates are instantiated in ``bdu_lane``
+(input, index, four side and final registers), ``bdu_lane_gather`` (corner
+register), ``bdu_lane_interp``, ``bdu_lane_table`` (table request) and
+eight in each ``bdu_lane_stage``. ``scan_en`` opens every gate. SRAM clock
+pins and the capture flops at the SRAM pins are never gated.
+
+The top has no clock gates. Its ingress and egress registers take a beat on
+every cycle at the full rate, so a gate there would rarely close. Its
+registers that hold a value between loads (control, counters, bridge) keep
+it through logic at the flop's input. Its ``clk`` tree holds only buffers
+and the delay cells that bring its flops to the lanes' latency.
+
+Port budgets
+------------
+
+Every budget counts from the clock edge at the mean arrival of the unit's
+own registers (table above), as the unit's sign-off timed it. Every input,
+the clocks included, is taken as driven by ``sg13g2_buf_4``, and every
+output drives 21 fF. The shift mode keeps every budget of the functional
+mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget
+     - Input max / min (ns)
+     - Output max / min (ns)
    * - ``in_valid``, ``in_pair``, ``in_data``
      - ``clk``
-     - input delay at most 3.2 ns
+     - 3.2 / 0.0
+     -
    * - ``out_valid``, ``out_pair``, ``out_data``
      - ``clk``
-     - output delay at most 4.0 ns
-   * - AHB-Lite inputs and ``hresetn``
+     -
+     - 4.0 / 0.0
+   * - ``hresetn`` and the AHB-Lite inputs
      - ``hclk``
-     - input delay at most 9.0 ns
+     - 9.0 / 0.0
+     -
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
-     - output delay at most 9.0 ns
+     -
+     - 9.0 / 0.0
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``clk``
+     - 3.2 / 0.0
+     - 4.0 / 0.0
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``hclk``
+     - 3.2 / 0.0
+     - 4.0 / 0.0
+   * - ``test_mode``, ``scan_en``
+     - both
+     - 3.2 / 0.0
+     -
 
-Every input is timed as driven by an ``sg13g2_buf_4``, and every output
-drives 21 fF. ``rst_n`` is asynchronous and reaches only the two reset
-synchronizers. ``hresetn`` must be released in step with ``hclk``, as
-AHB-Lite defines it. ``clk`` and ``hclk`` are asynchronous to each other.
+To place a budget against the edge at the unit's clock pin, the mean
+register arrival of the corner is added. Ingress data must therefore reach
+its pin by 3.2 + 2.311 = 5.511 ns after the ``clk`` edge at the pin (slow)
+and hold until 0.983 ns after it (fast). An output budget leaves the chip
+that much time from the pin to its capture flop, so the unit's own path
+ends 8.0 - 4.0 - 0.24 = 3.76 ns after the edge at its registers.
+
+``rst_n`` is asynchronous and has no budget. The unit bounds its own path
+from the pin at 8.0 ns.
+
+The budgets are handed over as Tcl that a chip SDC can source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Sets
+     - Assumes
+   * - ``bdu_top_ports.tcl``
+     - variables only, no constraint: ``bdu_top_clocks``,
+       ``bdu_top_reference_arrival``, ``bdu_top_case_analysis``,
+       ``bdu_top_driving_cell``, ``bdu_top_output_load``,
+       ``bdu_top_derate``, ``bdu_top_input_budgets``,
+       ``bdu_top_output_budgets``, ``bdu_top_asynchronous_inputs``
+     - delays in ns from the mean register arrival, each mode and port
+       group as a Tcl dictionary, port names as in the netlist, load in pF
+   * - ``bdu_lane_ports.tcl``
+     - the same variables for ``bdu_lane``
+     - the lane's budgets as derived from the top floorplan, against the
+       lane's own mean register arrival
+   * - ``bdu_top_clock_latency_slow.sdc``, ``..._fast.sdc``
+     - ``set_clock_latency -min`` and ``-max`` on ``clk`` and ``hclk`` of
+       the unit
+     - ``bdu_top_instance`` set to the unit's instance name before the
+       file is read, and a balancing or ideal-clock use as above
+
+``flow/write_budgets.py`` writes the port files from each level's sign-off
+configuration, by evaluating the SDC of each mode, and the latency files
+from the flat clock reports. It fails on a port without a budget, a delay
+that does not count from the mean arrival, or a ``clk`` figure that differs
+from the clock check. The lane's budgets matter to the chip only if the lane
+is reused on its own.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Rule
+   * - ``rst_n``
+     - ``clk``, and the fabric's view of the main domain
+     - active low, may assert at any time and for any length; it takes
+       effect by the second rising ``clk`` edge after it falls, and the
+       fabric sees its end at most five ``hclk`` cycles after it rises
+   * - ``hresetn``
+     - ``hclk``
+     - active low, asserted asynchronously and released on a rising
+       ``hclk`` edge by the system, as AHB-Lite defines it
+
+In test mode the reset synchronizers are bypassed, so ``rst_n`` clears the
+flops directly. It must then stay low across at least two rising ``clk``
+edges, because the flops that drive SRAM pins, the lanes' result valids and
+the egress register clear only on a ``clk`` edge. A shorter pulse can leave
+a result behind and a lane busy. Both resets must stay high while the chains
+shift.
 
 Test
 ----
 
 Scan shift runs at 40 ns on both clocks with ``test_mode`` and ``scan_en``
-high. The unit has 18 chains: four in each lane (539 or 540 flops) on
-``clk``, one of 526 flops on ``clk`` and one of 143 on ``hclk`` in the top.
-``make scan-shift`` shifts a pattern through all of them on the routed
-netlists. In test mode ``rst_n`` must stay low across two ``clk`` edges.
+high. Lane L uses ``scan_in[4L+3:4L]`` and ``scan_out[4L+3:4L]``, and the
+top's own chains use bits 16 (``clk``) and 17 (``hclk``). Every chain holds
+flops of one clock and moves one flop on each rising edge. Each
+``scan_out`` passes an AND with ``scan_en``, so it reads 0 in functional
+operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - ``4L`` and ``4L+2`` of lane L
+     - ``clk``
+     - 539
+   * - ``4L+1`` and ``4L+3`` of lane L
+     - ``clk``
+     - 540
+   * - 16, top
+     - ``clk``
+     - 526
+   * - 17, top
+     - ``hclk``
+     - 143
+
+All 9,301 flops are on a chain. The scan description lists every chain
+with its ports, clock, length and polarity (all in phase) and its flops in
+shift order from ``scan_in``, with the shift settings taken from the shift
+constraints. ``make scan-description`` traces it from the routed netlists
+that ``make scan-shift`` simulates, and ``make check-scan-description``
+compares it with the lengths that the simulation measured. In
+``scan-description`` every chain agreed, and the chains traced from the
+hand-off netlists were the same.
+
+Fill, density and antennas
+--------------------------
+
+The rows of both levels hold filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``), but the block holds no fill shapes on any layer, and
+metal density has not been checked at either level (sign-off prints
+"density was not checked"). The chip's fill must cover the whole outline on
+every layer, and the chip's density check must run on its GDS with the block
+in place. Fill placed inside the outline adds capacitance that the block's
+parasitics and timing figures do not include.
+
+A net that crosses the block edge is checked for antennas only in part by
+each side. Inside, every port drives or is driven by a buffer, and the
+ingress and egress wires run along the channel, about the width of a lane,
+from the pin to the buffer in the spine. In the netlist of
+``top-signoff-pass`` all 90 ingress input nets carry an ``sg13g2_antennanp``
+diode inside the block. The other 81 inputs, on the
+south edge, have none, so the chip's wire to them ends on the gate of a
+port buffer alone. Outputs are driven by buffers. The chip's antenna check
+must therefore see the inside part of each edge net, from the GDS or from
+the gate and diffusion areas of the abstract, which we have not yet
+checked.
+
+Figures from abstracts and typical-only models
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+   * - the top's sign-off timing (setup 1.115 ns, hold 0.068 ns)
+     - the lanes' timing views; the flat timing above reads both
+       netlists instead
+   * - the top's DRC and LVS
+     - the lanes as black boxes, on the strength of the lane's own run
+   * - the top's antenna check
+     - the lane's abstract, which states no gate area; a stricter copy of
+       the kit's deck, run by hand on the top's GDS with the lanes in it,
+       found no marker
+   * - the top's static drop
+     - the lanes' current drawn at their TopMetal1 pins
+   * - power of both levels, and the static drop computed from it
+     - the typical corner only, on the testbench's workload
+   * - every SRAM timing and power figure
+     - the kit's Liberty views of the macros
+   * - the lane's port budgets
+     - the top floorplan, not a measurement of the chip
+   * - any chip timing through ``bdu_top_*.lib``
+     - the block's timing views, not its netlists

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import re
 import sys
 
@@ -254,13 +256,74 @@ class Tracer:
                 yield (path, name)
 
 
+# DESCRIPTION
+# The shift settings come from the shift constraints. Both resets must stay
+# released while the chains shift, because their clears reach chained flops.
+def shift_protocol(path):
+    text = open(path).read()
+    clocks = dict(re.findall(r"create_clock -name (\S+) -period ([\d.]+)", text))
+    held = {port: int(value) for value, port in re.findall(r"set_case_analysis ([01]) \[get_ports (\w+)\]", text)}
+    if set(clocks) != {"clk", "hclk"} or held != {"test_mode": 1, "scan_en": 1}:
+        raise Fault(f"{path}: no clk and hclk periods, or test_mode and scan_en not held at 1")
+    return {
+        "constraints": path,
+        "clocks": {name: {"period_ns": float(period), "active_edge": "rising"} for name, period in clocks.items()},
+        "shift": {**held, "rst_n": 1, "hresetn": 1},
+        "capture": {"test_mode": 1, "scan_en": 0},
+        "functional": {"test_mode": 0, "scan_en": 0},
+        "rules": [
+            "A chain moves one flop on each rising edge of its clock while scan_en is high.",
+            "clk and hclk need no fixed phase, because no chain holds flops of both.",
+            "scan_out of every chain passes an AND with scan_en, so it reads 0 while scan_en is low.",
+            "With test_mode high the reset synchronizers are bypassed and rst_n clears the flops directly.",
+            "In test mode rst_n must stay low across at least two rising clk edges, because the flops "
+            "that drive SRAM pins, the lanes' result valids and the egress register clear only on a clk edge.",
+        ],
+    }
+
+
+def write_description(base, top, chains, protocol, netlists):
+    description = {
+        "design": top,
+        "netlists": [{"path": path, "sha256": hashlib.sha256(open(path, "rb").read()).hexdigest()}
+                     for path in netlists],
+        "protocol": protocol,
+        "chains": chains,
+    }
+    with open(base + ".json", "w") as output:
+        json.dump(description, output, indent=1)
+        output.write("\n")
+
+    clocks = protocol["clocks"]
+    lines = [f"{top} scan chains", ""]
+    lines += [f"netlist  {item['path']}  sha256 {item['sha256']}" for item in description["netlists"]]
+    lines += ["", "shift    " + "  ".join(f"{port}={value}" for port, value in protocol["shift"].items()),
+              "capture  " + "  ".join(f"{port}={value}" for port, value in protocol["capture"].items()),
+              "clocks   " + "  ".join(f"{name} {clock['period_ns']:g} ns, {clock['active_edge']} edge"
+                                      for name, clock in clocks.items()),
+              ""]
+    lines += [f"- {rule}" for rule in protocol["rules"]]
+    lines += ["", "chain  scan_in      scan_out      clock  flops  polarity"]
+    lines += [f"{c['chain']:5d}  {c['scan_in']:11s}  {c['scan_out']:12s}  {c['clock']:5s}  {c['length']:5d}  "
+              f"{'inverting' if c['inverted'] else 'in phase'}" for c in chains]
+    for chain in chains:
+        lines += ["", f"chain {chain['chain']} from {chain['scan_in']} to {chain['scan_out']}, scan_in first"]
+        lines += [f"{position:5d}  {flop}" for position, flop in enumerate(chain["flops"], 1)]
+    with open(base + ".txt", "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output")
+    parser.add_argument("--description", help="base name of the JSON and text description of the chains")
+    parser.add_argument("--shift-constraints")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
+    if args.description and not args.shift_constraints:
+        parser.error("--description needs --shift-constraints")
 
     # A netlist may instantiate a module of a later one, so every port list is read first.
     cell_ports = read_model_ports(args.models + args.netlists)
@@ -277,6 +340,7 @@ def main():
     # CHAINS
     lengths = [0] * CHAIN_COUNT
     inversions = [0] * CHAIN_COUNT
+    described = []
     chained = {}
     faults = 0
     for c in range(CHAIN_COUNT):
@@ -294,6 +358,9 @@ def main():
                 chained.setdefault((path, flop), []).append(c)
             lengths[c] = len(flops)
             inversions[c] = inverted
+            described.append({"chain": c, "scan_in": start, "scan_out": f"scan_out[{c}]", "clock": expected_clock,
+                              "length": len(flops), "inverted": bool(inverted),
+                              "flops": ["/".join(path + (flop,)) for path, flop, _ in flops]})
             print(f"chain {c:2d}  {expected_clock:4s}  {len(flops):4d} flops  {'inverting' if inverted else 'in phase'}"
                   f"  {'/'.join(flops[0][0] + (flops[0][1],))} .. {'/'.join(flops[-1][0] + (flops[-1][1],))}")
         except Fault as fault:
@@ -311,9 +378,16 @@ def main():
     faults += len(repeated) + len(unchained)
     print(f"coverage  {len(chained)} of {len(everything)} flops on chains, {len(unchained)} on none")
 
-    with open(args.output, "w") as output:
-        for c in range(CHAIN_COUNT):
-            output.write(f"+chain_length_{c}={lengths[c]}\n+chain_invert_{c}={inversions[c]}\n")
+    if args.output:
+        with open(args.output, "w") as output:
+            for c in range(CHAIN_COUNT):
+                output.write(f"+chain_length_{c}={lengths[c]}\n+chain_invert_{c}={inversions[c]}\n")
+    if args.description and faults == 0:
+        try:
+            write_description(args.description, args.top, described, shift_protocol(args.shift_constraints), args.netlists)
+        except (Fault, OSError) as fault:
+            faults += 1
+            print(f"FAULT  description: {fault}")
     print("TRACE PASS" if faults == 0 else "TRACE FAIL")
     return 0 if faults == 0 else 1
 
