@@ -44,11 +44,11 @@ def statements(tokens):
 
 # TECHNOLOGY LEF
 
-def block_end(tokens, start, name):
+def block_end(tokens, start, name, what="technology LEF"):
     for i in range(start, len(tokens) - 1):
         if tokens[i].upper() == "END" and tokens[i + 1] == name:
             return i
-    raise CheckError(f"technology LEF: no END {name}")
+    raise CheckError(f"{what}: no END {name}")
 
 
 def read_lef(path):
@@ -153,6 +153,71 @@ def limit_for_width(layer, width_um):
             share = (width_um - widths[i - 1]) / (widths[i] - widths[i - 1])
             return values[i - 1] + share * (values[i] - values[i - 1])
     return values[-1]
+
+
+# CELL LEF
+
+def read_cell_lefs(paths):
+    macros = {}                 # name -> {"size": (w, h), "origin": (x, y), "pins": {pin: [(layer, rect)]}}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"cell LEF {path} is missing")
+        tokens = lef_tokens(path)
+        i = 0
+        while i < len(tokens):
+            if tokens[i].upper() == "PROPERTYDEFINITIONS":
+                i = block_end(tokens, i + 1, tokens[i], f"cell LEF {path}") + 2
+            elif tokens[i].upper() == "MACRO":
+                name = tokens[i + 1]
+                end = block_end(tokens, i + 2, name, f"cell LEF {path}")
+                macros[name] = lef_macro(name, tokens[i + 2:end], path)
+                i = end + 2
+            else:
+                i += 1
+    return macros
+
+
+def lef_macro(name, body, path):
+    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+    i = 0
+    while i < len(body):
+        keyword = body[i].upper()
+        if keyword == "SIZE":
+            macro["size"] = (float(body[i + 1]), float(body[i + 3]))
+            i += 5
+        elif keyword == "ORIGIN":
+            macro["origin"] = (float(body[i + 1]), float(body[i + 2]))
+            i += 4
+        elif keyword == "PIN":
+            pin = body[i + 1]
+            end = block_end(body, i + 2, pin, f"cell LEF {path}, macro {name}")
+            macro["pins"][pin] = lef_pin_rects(body[i + 2:end])
+            i = end + 2
+        elif keyword == "OBS":
+            while body[i].upper() != "END":
+                i += 1
+            i += 1
+        else:
+            i += 1
+    if macro["size"] is None:
+        raise CheckError(f"cell LEF {path}: macro {name} has no SIZE")
+    return macro
+
+
+def lef_pin_rects(body):
+    rects = []
+    layer = None
+    for statement in statements(body):
+        words = [word for word in statement if word not in ("(", ")")]
+        while words and words[0].upper() in ("PORT", "END"):
+            words = words[1:]
+        head = words[0].upper() if words else None
+        if head == "LAYER":
+            layer = words[1]
+        elif head == "RECT" and layer is not None:
+            numbers = words[3:] if words[1].upper() == "MASK" else words[1:]
+            rects.append((layer, tuple(float(value) for value in numbers[:4])))
+    return rects
 
 
 # DEF
@@ -315,6 +380,52 @@ def def_pins(tokens, net):
     return rects
 
 
+def def_components(tokens):
+    placed = []                 # (name, master, x, y, orient)
+    for entry in split_entries(tokens):
+        found = options(entry)
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in found:
+                words = [word for word in found[status][0] if word not in ("(", ")")]
+                placed.append((entry[0], entry[1], int(words[0]), int(words[1]), words[2]))
+    return placed
+
+
+def special_net_pins(tokens, net):
+    pins = set()                # (instance or *, pin)
+    for entry in split_entries(tokens):
+        if entry[0] != net:
+            continue
+        i = 1
+        while i + 3 < len(entry) and entry[i] == "(":
+            pins.add((entry[i + 1], entry[i + 2]))
+            i += 4
+    return pins
+
+
+def cell_pin_rects(components, macros, pins, dbu):
+    rects = []                  # (layer, rect)
+    missing = set()
+    wildcard = {pin for instance, pin in pins if instance == "*"}
+    for name, master, x, y, orient in components:
+        macro = macros.get(master)
+        if macro is None:
+            missing.add(master)
+            continue
+        width, height = (round(value * dbu) for value in macro["size"])
+        outline = transform((0, 0, width, height), orient, (0, 0))
+        shift = (x - outline[0], y - outline[1])
+        origin_x, origin_y = (round(value * dbu) for value in macro["origin"])
+        for pin, shapes in macro["pins"].items():
+            if pin not in wildcard and (name, pin) not in pins:
+                continue
+            for layer, rect in shapes:
+                local = (round(rect[0] * dbu) + origin_x, round(rect[1] * dbu) + origin_y,
+                         round(rect[2] * dbu) + origin_x, round(rect[3] * dbu) + origin_y)
+                rects.append((layer, transform(local, orient, shift)))
+    return rects, missing
+
+
 def def_special_net(tokens, net, vias, tech):
     wires = []                  # (layer, rect)
     placed = []                 # (via name, x, y, orient)
@@ -421,9 +532,18 @@ def inside(rect, point):
     return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
 
 
+def widest(rects, p0, p1, horizontal):
+    width = 0
+    for rect in rects:
+        if inside(rect, p0) and inside(rect, p1):
+            across = rect[3] - rect[1] if horizontal else rect[2] - rect[0]
+            width = max(width, across)
+    return width
+
+
 # ONE NET
 
-def check_net(level, net, csv_path, def_data, tech, dbu):
+def check_net(level, net, csv_path, def_data, tech, macros, dbu):
     routing, cuts = tech["routing"], tech["cuts"]
     stack = [name for name, kind in tech["layers"]]
     vias = def_data["vias"]
@@ -433,6 +553,14 @@ def check_net(level, net, csv_path, def_data, tech, dbu):
     shapes = Bins()
     for layer, rect in wires:
         shapes.add(layer, rect, rect)
+
+    # cells' own supply pins
+    pin_rects, missing = cell_pin_rects(def_data["components"], macros,
+                                        special_net_pins(def_data["SPECIALNETS"], net), dbu)
+    cell_pins = Bins()
+    for layer, rect in pin_rects:
+        cell_pins.add(layer, rect, rect)
+
     via_index = Bins()
     instances = []
     for name, x, y, orient in placed:
@@ -455,7 +583,7 @@ def check_net(level, net, csv_path, def_data, tech, dbu):
 
     if not os.path.isfile(csv_path):
         raise CheckError(f"{csv_path} is missing")
-    segments = {"count": 0, "fallback": 0, "worst": None}
+    segments = {"count": 0, "in_cells": 0, "fallback": 0, "worst": None}
     per_layer = defaultdict(float)
     loose = []
     with open(csv_path, newline="") as table:
@@ -484,13 +612,19 @@ def check_net(level, net, csv_path, def_data, tech, dbu):
                 if routing[low]["limit"] is None:
                     raise CheckError(f"the LEF gives {low} no DCCURRENTDENSITY")
                 horizontal = abs(p1[0] - p0[0]) > abs(p1[1] - p0[1])
-                width = 0
-                for rect in shapes.near(low, p0):
-                    if inside(rect, p0) and inside(rect, p1):
-                        across = rect[3] - rect[1] if horizontal else rect[2] - rect[0]
-                        width = max(width, across)
-                # A segment inside a cell's or macro's own pin shape is not in the DEF
-                # wiring, so it is judged at the layer's minimum width.
+                width = widest(shapes.near(low, p0), p0, p1, horizontal)
+
+                # A segment inside a cell's or macro's own supply pin is not in the DEF
+                # wiring, so it takes the widest pin shape that holds both ends. A step
+                # from one shape into another takes the narrower of its two ends.
+                if width == 0:
+                    width = widest(cell_pins.near(low, p0), p0, p1, horizontal)
+                    if width == 0:
+                        ends = [widest(list(shapes.near(low, point)) + list(cell_pins.near(low, point)),
+                                       point, point, horizontal) for point in (p0, p1)]
+                        width = min(ends)
+                    if width > 0:
+                        segments["in_cells"] += 1
                 if width == 0:
                     segments["fallback"] += 1
                     width_um = routing[low]["width"]
@@ -554,8 +688,11 @@ def check_net(level, net, csv_path, def_data, tech, dbu):
 
     passed = segments["worst"][0] <= 1.0 and via_worst[0] <= 1.0
     ratio, layer, place, milliamps, width_um, limit = segments["worst"]
-    print(f"{level} {net}: {segments['count']} segments ({segments['fallback']} at minimum width), "
+    print(f"{level} {net}: {segments['count']} segments ({segments['in_cells']} inside cell pins, "
+          f"{segments['fallback']} at minimum width), "
           f"{via_count} placed vias, {len(loose)} via pieces off every placed via and taken as one cut")
+    if missing:
+        print(f"  no LEF for {', '.join(sorted(missing))}, whose pins fall back to minimum width")
     print(f"  worst segment {layer} ({place[0]}, {place[1]}) to ({place[2]}, {place[3]}): "
           f"{milliamps:.4f} mA over {width_um:.3f} um, {milliamps / width_um:.4f} of {limit:g} mA/um, "
           f"ratio {ratio:.4f}")
@@ -570,7 +707,7 @@ def check_net(level, net, csv_path, def_data, tech, dbu):
 
 # ONE LEVEL
 
-def check_level(level, folder, limits_path, tech):
+def check_level(level, folder, limits_path, tech, macros):
     with open(limits_path, "rb") as limits_file:
         share = tomllib.load(limits_file).get("limits", {}).get("ir_drop_pct")
     if not isinstance(share, (int, float)):
@@ -583,12 +720,13 @@ def check_level(level, folder, limits_path, tech):
     currents = sorted(glob.glob(os.path.join(folder, "ir", "*.current.csv")))
     if not currents:
         raise CheckError(f"{folder}/ir holds no current file")
-    dbu, sections = def_sections(layout, {"VIAS", "PINS", "SPECIALNETS"})
-    for name in ("PINS", "SPECIALNETS"):
+    dbu, sections = def_sections(layout, {"VIAS", "PINS", "SPECIALNETS", "COMPONENTS"})
+    for name in ("PINS", "SPECIALNETS", "COMPONENTS"):
         if name not in sections:
             raise CheckError(f"{layout} has no {name} section")
     def_data = {"vias": def_vias(sections.get("VIAS", []), tech, dbu),
-                "PINS": sections["PINS"], "SPECIALNETS": sections["SPECIALNETS"]}
+                "PINS": sections["PINS"], "SPECIALNETS": sections["SPECIALNETS"],
+                "components": def_components(sections["COMPONENTS"])}
     passed = True
     nets = []
     for csv_path in currents:
@@ -596,7 +734,7 @@ def check_level(level, folder, limits_path, tech):
         nets.append(net)
         if os.path.getmtime(csv_path) < os.path.getmtime(layout):
             raise CheckError(f"{csv_path} is older than {layout}")
-        passed &= check_net(level, net, csv_path, def_data, tech, dbu)
+        passed &= check_net(level, net, csv_path, def_data, tech, macros, dbu)
 
     # ir drop
     report_path = os.path.join(folder, "report.json")
@@ -622,6 +760,8 @@ def main():
     parser.add_argument("--level", nargs=3, action="append", required=True,
                         metavar=("NAME", "SIGNOFF_DIR", "LIMITS_TOML"))
     parser.add_argument("--budget", type=float, required=True)
+    parser.add_argument("--cell-lef", nargs="+", action="extend", default=[],
+                        help="LEFs of cells and macros beyond those beside the technology LEF")
     args = parser.parse_args()
 
     failures = 0
@@ -631,9 +771,16 @@ def main():
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"FAIL technology LEF: {error}")
         return 1
+    beside = sorted(path for path in glob.glob(os.path.join(os.path.dirname(args.lef), "*.lef"))
+                    if not os.path.samefile(path, args.lef))
+    try:
+        macros = read_cell_lefs(beside + args.cell_lef)
+    except (CheckError, OSError, ValueError, IndexError) as error:
+        print(f"FAIL cell LEF: {error}")
+        return 1
     for name, folder, limits in args.level:
         try:
-            passed, drops[name] = check_level(name, folder, limits, tech)
+            passed, drops[name] = check_level(name, folder, limits, tech, macros)
             failures += not passed
         except (CheckError, OSError, ValueError, IndexError, KeyError, json.JSONDecodeError,
                 tomllib.TOMLDecodeError) as error:
