@@ -33,6 +33,7 @@ LANE_LIB_SLOW ?= $(LANE_DIR)/pnr/bdu_lane_slow.lib
 -include tools/scan.mk
 -include flow/handoff.mk
 -include flow/budgets.mk
+-include flow/antenna.mk
 
 all: synth-lane synth-top
 
@@ -84,6 +85,7 @@ TOP_SIGNOFF  ?= build/signoff/bdu_top
 
 check-currents:
 	python3 flow/check_currents.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --cell-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_LEF) \
 	  --level bdu_lane $(LANE_SIGNOFF) signoff/bdu_lane.limits.toml \
 	  --level bdu_top $(TOP_SIGNOFF) signoff/bdu_top.limits.toml \
 	  --budget 3.0
@@ -98,12 +100,12 @@ early-top-layout: $(TOP_DIR)/pnr/4_place.odb
 # ROUTED LAYOUT
 # Router violations and negative slack of the flow's own timing fail unless signoff/pending lists them.
 check-route-lane: $(LANE_DIR)/pnr/final.odb
-	python3 flow/check_route.py --level bdu_lane --drc $(LANE_DIR)/pnr/reports/route_drc.rpt \
+	python3 flow/check_route.py --level bdu_lane --drc $(LANE_DIR)/pnr/reports/eco_drc.rpt \
 	  --setup $(LANE_DIR)/pnr/reports/final_setup.rpt --hold $(LANE_DIR)/pnr/reports/final_hold.rpt
 
 check-route-top: $(TOP_DIR)/pnr/final.odb
-	python3 flow/check_route.py --level bdu_top --drc $(TOP_DIR)/pnr/reports/7_route_drc.rpt \
-	  --setup $(TOP_DIR)/pnr/reports/7_route_setup.rpt --hold $(TOP_DIR)/pnr/reports/7_route_hold.rpt
+	python3 flow/check_route.py --level bdu_top --drc $(TOP_DIR)/pnr/reports/8_eco_drc.rpt \
+	  --setup $(TOP_DIR)/pnr/reports/8_eco_setup.rpt --hold $(TOP_DIR)/pnr/reports/8_eco_hold.rpt
 
 # CONTINUOUS INTEGRATION
 # Each step is its own make call, so that the top is synthesized after the lane's views
@@ -124,7 +126,7 @@ ci:
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
-SIGNOFF_CHECKS = scan-shift xprop flat-timing-top clock-check-top check-currents handoff
+SIGNOFF_CHECKS = scan-shift xprop flat-timing-top clock-check-top check-currents antenna-top handoff
 
 signoff:
 	@status=0; \

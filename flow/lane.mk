@@ -23,6 +23,7 @@ $(LANE_PNR)/6_place.odb: $(LANE_FLOW)/place.tcl $(LANE_PNR)/5_power.odb
 $(LANE_PNR)/7_cts.odb: $(LANE_FLOW)/cts.tcl $(LANE_PNR)/6_place.odb
 $(LANE_PNR)/8_grt.odb: $(LANE_FLOW)/grt.tcl $(LANE_PNR)/7_cts.odb
 $(LANE_PNR)/9_route.odb: $(LANE_FLOW)/route.tcl $(LANE_PNR)/8_grt.odb
+$(LANE_PNR)/10_eco.odb: $(LANE_FLOW)/eco.tcl flow/eco_common.tcl $(LANE_PNR)/9_route.odb
 
 $(LANE_PNR)/%.odb: $(LANE_SHARED)
 	@mkdir -p $(LANE_PNR)/logs
@@ -38,10 +39,11 @@ place-lane: $(LANE_PNR)/6_place.odb
 cts-lane: $(LANE_PNR)/7_cts.odb
 grt-lane: $(LANE_PNR)/8_grt.odb
 route-lane: $(LANE_PNR)/9_route.odb
+eco-lane: $(LANE_PNR)/10_eco.odb
 
 # FINAL
 # The last routed stage gives the sign-off database, DEF, netlist and SPEF.
-LANE_LAST ?= 9_route
+LANE_LAST ?= 10_eco
 $(LANE_PNR)/final.odb: $(LANE_PNR)/$(LANE_LAST).odb $(LANE_FLOW)/final.tcl $(LANE_SHARED)
 	$(LANE_ENV) STAGE=$(LANE_LAST) $(PNR) -threads 4 -exit $(LANE_FLOW)/final.tcl \
 	  > $(LANE_PNR)/logs/final.log 2>&1 || (tail -20 $(LANE_PNR)/logs/final.log; exit 1)
@@ -97,4 +99,4 @@ signoff-timing-lane: $(LANE_PNR)/final.odb
 	signoff run signoff/bdu_lane.toml --only slack,electrical --out build/signoff/lane_timing
 
 .PHONY: floorplan-lane macros-lane pins-lane scan-lane power-lane place-lane cts-lane grt-lane route-lane \
-  final-lane gds-lane abstract-lane picture-lane check-floorplan-lane signoff-lane signoff-timing-lane
+  eco-lane final-lane gds-lane abstract-lane picture-lane check-floorplan-lane signoff-lane signoff-timing-lane

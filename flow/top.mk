@@ -20,7 +20,7 @@ endef
 
 TOP_STAGE_SCRIPTS = flow/common/stage.tcl flow/common/platform.tcl flow/top/lane_views.tcl flow/top/exceptions.tcl
 
-.PHONY: floorplan-top place-top cts-top grt-top route-top final-top gds-top picture-top picture-routed-top \
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top final-top gds-top picture-top picture-routed-top \
   check-floorplan-top flat-timing-top clock-check-top
 
 floorplan-top: $(TOP_PNR_DIR)/1_floorplan.odb
@@ -28,6 +28,7 @@ place-top: $(TOP_PNR_DIR)/4_place.odb
 cts-top: $(TOP_PNR_DIR)/5_cts.odb
 grt-top: $(TOP_PNR_DIR)/6_grt.odb
 route-top: $(TOP_PNR_DIR)/7_route.odb
+eco-top: $(TOP_PNR_DIR)/8_eco.odb
 final-top: $(TOP_PNR_DIR)/final.def
 gds-top: $(TOP_PNR_DIR)/final.gds
 picture-top: doc/top_placed.png
@@ -58,11 +59,15 @@ $(TOP_PNR_DIR)/6_grt.odb: flow/top/grt.tcl flow/top/spine.tcl $(TOP_STAGE_SCRIPT
 $(TOP_PNR_DIR)/7_route.odb: flow/top/route.tcl $(TOP_STAGE_SCRIPTS) $(TOP_PNR_DIR)/6_grt.odb
 	$(call run_top_stage,route)
 
+$(TOP_PNR_DIR)/8_eco.odb: flow/top/eco.tcl flow/eco_common.tcl flow/top/spine.tcl $(TOP_STAGE_SCRIPTS) \
+    $(TOP_PNR_DIR)/7_route.odb
+	$(call run_top_stage,eco)
+
 # The last routed stage is the layout that sign-off and the hand-off read.
-$(TOP_PNR_DIR)/final.def: $(TOP_PNR_DIR)/7_route.odb
-	cp $(TOP_PNR_DIR)/7_route.odb $(TOP_PNR_DIR)/final.odb
-	cp $(TOP_PNR_DIR)/7_route.v $(TOP_PNR_DIR)/final.v
-	cp $(TOP_PNR_DIR)/7_route.def $@
+$(TOP_PNR_DIR)/final.def: $(TOP_PNR_DIR)/8_eco.odb
+	cp $(TOP_PNR_DIR)/8_eco.odb $(TOP_PNR_DIR)/final.odb
+	cp $(TOP_PNR_DIR)/8_eco.v $(TOP_PNR_DIR)/final.v
+	cp $(TOP_PNR_DIR)/8_eco.def $@
 
 # GDS
 # The cells, the SRAMs and the lane are streamed from their own GDS under the

@@ -25,3 +25,23 @@ proc report_file {name} {
   file mkdir $::env(PNR_DIR)/reports
   return $::env(PNR_DIR)/reports/$name
 }
+
+# CORNER PARASITICS
+# The extraction rules are nominal. Sign-off scales their capacitance by 1.12
+# at the slow corner and 0.88 at the fast one, and so does the flow.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc scaled_spef {nominal corner} {
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  set scale [dict get $::rc_scale $corner]
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "$nominal: no *C_UNIT 1 PF line"
+  }
+  set scaled [file rootname $nominal]_$corner.spef
+  set out [open $scaled w]
+  puts -nonewline $out $text
+  close $out
+  return $scaled
+}

@@ -14,7 +14,9 @@ write_verilog $::env(PNR_DIR)/final.v
 file delete [report_file final_table_reads.rpt]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(PNR_DIR)/final.spef
-read_spef $::env(PNR_DIR)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [scaled_spef $::env(PNR_DIR)/final.spef $corner]
+}
 set banks [get_cells -filter "ref_name == $inverse_table_master"]
 lassign [report_lane_clock $banks [report_file final_clock_tree.rpt]] insertion skew bank_skew
 puts [format "tree: insertion %.3f ns, skew %.3f ns, bank %+.3f ns" $insertion $skew $bank_skew]

@@ -101,3 +101,11 @@ set antenna_margin 10
 
 # DETAILED ROUTE
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}  ;# no decap cells, which break M1.b
+
+# ECO
+# Repair before routing times nominal wires, and sign-off's slow corner has
+# 12% more capacitance. A few resized drivers on long wires restore 0.5 ns of
+# setup. Hold is repaired to 0.05 ns at the fast corner, because flat timing
+# reads hold inside a lane a few ps worse than the lane alone.
+set eco_setup_margin 0.5
+set eco_hold_margin 0.05

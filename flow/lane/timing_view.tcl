@@ -8,5 +8,6 @@ read_db $::env(PNR_DIR)/$::env(STAGE).odb
 read_timing_views $corner
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(PNR_DIR)/$::env(STAGE).spef
+
+read_spef [scaled_spef $::env(PNR_DIR)/$::env(STAGE).spef $corner]
 write_timing_model -scene $corner -library_name bdu_lane_$corner $::env(PNR_DIR)/bdu_lane_$corner.lib
