@@ -107,12 +107,22 @@ check-route-top: $(TOP_DIR)/pnr/final.odb
 	python3 flow/check_route.py --level bdu_top --drc $(TOP_DIR)/pnr/reports/8_eco_drc.rpt \
 	  --setup $(TOP_DIR)/pnr/reports/8_eco_setup.rpt --hold $(TOP_DIR)/pnr/reports/8_eco_hold.rpt
 
+# SPARE CELLS
+# The groups on the last database of each level.
+check-spares-lane: $(LANE_DIR)/pnr/final.odb
+	CHECK_DEF=$(LANE_DIR)/pnr/final.def SPARE_RADIUS=150 SPARE_GROUPS_MIN=15 openroad -exit flow/check_spares.tcl
+
+check-spares-top: $(TOP_DIR)/pnr/final.def
+	CHECK_DEF=$(TOP_DIR)/pnr/final.def SPARE_RADIUS=150 SPARE_GROUPS_MIN=25 LANE_LEF=$(LANE_LEF) \
+	  openroad -exit flow/check_spares.tcl
+
 # CONTINUOUS INTEGRATION
 # Each step is its own make call, so that the top is synthesized after the lane's views
 # exist, and every step runs even when an earlier one fails.
 CI_STEPS = test xprop \
-  place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane equiv-lane-layout \
-  synth-top place-top check-floorplan-top early-top-layout final-top check-route-top equiv-top-layout
+  place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane check-spares-lane \
+  equiv-lane-layout synth-top place-top check-floorplan-top early-top-layout final-top check-route-top \
+  check-spares-top equiv-top-layout
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -126,18 +136,27 @@ ci:
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
-SIGNOFF_CHECKS = scan-shift xprop flat-timing-top clock-check-top check-currents antenna-top handoff
+SIGNOFF_CHECKS = check-spares-lane check-spares-top scan-shift xprop flat-timing-top clock-check-top check-currents antenna-top handoff
+
+# SIGNOFF_FLAGS passes --record after a change that moves the figures, or
+# --release for the release bars.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane abstract-lane || status=1; \
-	signoff run signoff/bdu_lane.toml --out $(LANE_SIGNOFF) || status=1; \
+	signoff run signoff/bdu_lane.toml $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory synth-top gds-top || status=1; \
-	signoff run signoff/bdu_top.toml --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/bdu_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# RELEASE
+# The whole flow and every check, with sign-off held to the release bars.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CONSTRAINTS BEFORE LAYOUT
 early-lane: $(LANE_NETLIST)
@@ -146,4 +165,4 @@ early-lane: $(LANE_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/bdu_top.toml --early $(TOP_NETLIST) --out build/signoff_early/bdu_top
 
-.PHONY: check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top
+.PHONY: release check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top

@@ -9,7 +9,6 @@ foreach variable {PLACED_DEF START_DEF LEVEL} {
 
 source [file dirname [info script]]/common/platform.tcl
 source [file dirname [info script]]/$::env(LEVEL)/settings.tcl
-source [file dirname [info script]]/common/spares.tcl
 
 set failures 0
 proc check {name ok detail} {
@@ -304,14 +303,6 @@ foreach inst $cells {
 }
 check "scan flops swapped" [expr {$plain_flops == 0 && [dict size $scan_cells] > 0}] \
   "[dict size $scan_cells] scan flops, $plain_flops flops without scan"
-
-# SPARE CELLS
-set spare_faults [spare_faults]
-check "spare inputs tied, outputs open" [expr {[llength $spare_faults] == 0}] \
-  "[llength $spare_faults] faults [lrange $spare_faults 0 2]"
-set spare_cover [spare_cover_um]
-check "spare groups cover the rows" [expr {$spare_cover <= $spare_radius}] \
-  [format "every row point within %.1f um of a group, limit %.0f" $spare_cover $spare_radius]
 
 set enabled 0
 foreach reached [reached_pins [[$block findBTerm $scan_enable] getNet]] {

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/common/platform.tcl
-source [file dirname [info script]]/common/spares.tcl
 
 read_physical_views
 read_lef $::env(LANE_LEF)
@@ -254,12 +253,6 @@ foreach inst [$block getInsts] {
   }
 }
 check {$plain == 0} "every flop but the spares is a scan flop ($plain plain)"
-
-# SPARE CELLS
-set spare_faults [spare_faults]
-check {[llength $spare_faults] == 0} "spare inputs tied, outputs open ([llength $spare_faults] faults [lrange $spare_faults 0 2])"
-set spare_cover [spare_cover_um]
-check {$spare_cover <= 150.0} [format "spare groups cover the spine and channel rows within %.1f um, limit 150" $spare_cover]
 
 if {$failures > 0} {
   puts "$failures checks failed"

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/stage.tcl
 source [file dirname [info script]]/../common/clock.tcl
+source [file dirname [info script]]/../common/spares.tcl
 open_stage 6_place
 
 set block [ord::get_db_block]
@@ -260,8 +261,17 @@ repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $jacobian_hold_uncertainty \
   [get_pins -of_objects [get_cells -filter "ref_name == $jacobian_master"] -filter "name == A_CLK"]
 repair_timing -hold -hold_margin $hold_margin
+
+# SPARE CELLS
+# Added once the tree is built, as at the top, where the tree builder moved
+# its buffers into the channels when it saw the spare flops, and after
+# stitching, so that no spare flop joins a chain.
+lassign [insert_spare_groups $spare_pitch $spare_radius $spare_masters $spare_tie $spare_tie_fanout] groups cells
+puts "spares: $groups groups of $cells cells"
+
 detailed_placement
 check_placement -verbose
+report_spare_cover
 
 # SRAM CLOCKS
 # Every SRAM clock pin must reach the clock port through buffers alone.

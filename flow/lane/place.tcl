@@ -1,7 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/stage.tcl
 source [file dirname [info script]]/../common/scan.tcl
-source [file dirname [info script]]/../common/spares.tcl
 open_stage 5_power
 
 set block [ord::get_db_block]
@@ -78,11 +77,6 @@ for {set c 0} {$c < $scan_chain_count} {incr c} {
 set lengths [stitch_scan_chains $flops $in_ports $out_ports $scan_out_gate {*.stage1*} $scan_enable]
 puts "scan: chains of $lengths flops"
 
-# SPARE CELLS
-# Placed after stitching, so that no spare flop joins a chain.
-lassign [insert_spare_groups $spare_pitch $spare_radius $spare_masters $spare_tie $spare_tie_fanout] groups cells
-puts "spares: $groups groups of $cells cells"
-
 # PORT BUFFERS
 # Each port gets a buffer of its own beside its pin, which the top's budgets
 # assume.
@@ -97,7 +91,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 report_design_area
-report_spare_cover
 
 # TIMING
 estimate_parasitics -placement

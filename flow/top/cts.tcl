@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/stage.tcl
 source [file dirname [info script]]/lane_views.tcl
 source [file dirname [info script]]/exceptions.tcl
 source [file dirname [info script]]/spine.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 open_stage 4_place
 read_lane_timing_views
@@ -198,9 +199,19 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.08
+
+# SPARE CELLS
+# Added once the trees are built, because the tree builder puts its buffers
+# in the channels when it sees the spare flops, and after stitching, so that
+# no spare flop joins a chain.
+set spare_masters {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21o_2 sg13g2_mux2_2 sg13g2_dfrbp_1}
+lassign [insert_spare_groups 200.0 150.0 $spare_masters sg13g2_tielo 8] groups cells
+utl::info FLW 31 "spares: $groups groups of $cells cells"
+
 sort_into_spine
 detailed_placement
 check_placement -verbose
+report_spare_cover
 
 # SCAN ENABLE
 # scan_en reaches every scan flop and clock gate, so its buffer tree, built by

@@ -3,7 +3,6 @@ source [file dirname [info script]]/../common/scan.tcl
 source [file dirname [info script]]/lane_views.tcl
 source [file dirname [info script]]/exceptions.tcl
 source [file dirname [info script]]/spine.tcl
-source [file dirname [info script]]/../common/spares.tcl
 
 open_stage 3_power
 read_lane_timing_views
@@ -45,13 +44,6 @@ foreach {clock index} {clk 16 hclk 17} {
 
 global_connect
 
-# SPARE CELLS
-# The same groups as in the lane, on the spine's and the channels' rows, placed
-# after stitching so that no spare flop joins a chain.
-set spare_masters {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21o_2 sg13g2_mux2_2 sg13g2_dfrbp_1}
-lassign [insert_spare_groups 200.0 150.0 $spare_masters sg13g2_tielo 8] groups cells
-utl::info FLW 31 "spares: $groups groups of $cells cells"
-
 # PORT BUFFERS
 # Every port gets a buffer of its own beside it, so that no port meets logic
 # directly and each port's load is one known cell.
@@ -91,7 +83,6 @@ sort_into_spine
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-report_spare_cover
 
 # TIMING
 estimate_parasitics -placement
