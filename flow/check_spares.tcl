@@ -19,7 +19,8 @@ if {[info exists ::env(LANE_LEF)]} {
 read_def $::env(CHECK_DEF)
 
 set failures 0
-proc check {ok message} {
+proc check {condition message} {
+  set ok [uplevel 1 [list expr $condition]]
   puts "[expr {$ok ? "PASS" : "FAIL"}] $message"
   if {!$ok} {
     incr ::failures
@@ -37,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   incr cells
   incr groups [string match spare_*_tie0 [$inst getName]]
-  incr flops [[$inst getMaster] isSequential]
+  incr flops [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
   if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
     incr unplaced
   }
