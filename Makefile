@@ -5,7 +5,8 @@
 # run again. Each file whose content the build folder has seen before gets that
 # date back, and make then reruns only the stages whose inputs changed. A stage
 # is forced with make -B or by deleting its output, never with touch.
-CONTENT_DATES := $(shell python3 flow/content_dates.py --record build/.content/dates.json)
+CONTENT_RECORD ?= build/.content/dates.json
+CONTENT_DATES := $(shell python3 flow/content_dates.py --record $(CONTENT_RECORD))
 
 include tools/tools.mk
 

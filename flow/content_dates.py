@@ -6,6 +6,7 @@ import json
 import os
 import subprocess
 import sys
+import time
 
 
 def source_files(root):
@@ -54,9 +55,13 @@ def main():
                 os.utime(path, ns=(seen[1], seen[1]))
                 restored += 1
         else:
+            # A build folder shared by several checkouts may hold stages made
+            # from other content, so a changed or unknown file is dated now.
             if seen and args.verbose:
                 print(f"content-dates: {name} changed", file=sys.stderr)
-            record[name] = [content, date]
+            now = time.time_ns()
+            os.utime(path, ns=(now, now))
+            record[name] = [content, now]
             changed += 1
 
     os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
