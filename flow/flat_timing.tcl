@@ -4,8 +4,8 @@ set report $::env(FLAT_DIR)/flat_timing_${mode}_$corner.rpt
 
 source [file dirname [info script]]/flat_load.tcl
 
-# Only tie cells and an input that nothing reads may stay without
-# parasitics.
+# Only tie cells, the open outputs of spare cells and an input that nothing
+# reads may stay without parasitics.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set partial -1
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
@@ -19,6 +19,10 @@ foreach line [split $annotation \n] {
   if {$pin ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
+  if {$pin ne "" && [string match *spare_* [get_full_name [get_cells -of_objects $pin]]]
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] == 0} {
+    continue
+  }
   if {$pin eq "" && [get_ports -quiet $name] ne ""
       && [llength [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]] == 0} {
     continue
@@ -26,7 +30,7 @@ foreach line [split $annotation \n] {
   lappend bare $name
 }
 figure {$partial == 0 && [llength $bare] == 0} \
-  "$mode $corner: every driver annotated but ties and unread inputs ([llength $bare] others [lrange $bare 0 4], $partial in part)"
+  "$mode $corner: every driver annotated but ties, open spare outputs and unread inputs ([llength $bare] others [lrange $bare 0 4], $partial in part)"
 
 # CONSTRAINTS
 # The functional mode holds the test ports, as sign-off does.
