@@ -142,6 +142,8 @@ SIGNOFF_CHECKS = check-spares-lane check-spares-top scan-shift xprop flat-timing
 # SIGNOFF_FLAGS passes --record after a change that moves the figures, or
 # --release for the release bars.
 SIGNOFF_FLAGS ?=
+# The hand-off's timing views run three at a time, four threads each.
+SIGNOFF_JOBS ?= 3
 
 signoff:
 	@status=0; \
@@ -150,7 +152,7 @@ signoff:
 	$(MAKE) --no-print-directory synth-top gds-top || status=1; \
 	signoff run signoff/bdu_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
-	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	  echo "=== $$step"; $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 

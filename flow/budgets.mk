@@ -37,7 +37,7 @@ scan-description: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan/trace_chai
 	  grep "FAULT\|^coverage\|^TRACE" $(SCAN_DESCRIPTION_DIR)/trace.log; exit $$status
 
 # The description against the chain lengths that the last scan-shift run measured.
-check-scan-description:
+check-scan-description: scan-description
 	python3 tests/scan/check_description.py $(SCAN_DESCRIPTION_DIR)/bdu_top_scan.json $(SCAN_RUN_DIR)/sim.log
 
 .PHONY: handoff-budgets scan-description check-scan-description

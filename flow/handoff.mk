@@ -55,7 +55,7 @@ check-models: $(TOP_VIEW_LIBS) $(TOP_VIEW_REFERENCES) flow/check_models.py
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff: abstract-top timing-models-top check-models handoff-budgets scan-description check-scan-description
+handoff: abstract-top timing-models-top check-models handoff-budgets check-scan-description
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports

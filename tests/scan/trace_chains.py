@@ -368,15 +368,21 @@ def main():
             print(f"chain {c:2d}  FAULT  {fault}")
 
     # COVERAGE
+    # Spare flops are tied off for metal-only changes and stay off the chains.
     everything = set(tracer.all_flops(args.top))
+    spares = {key for key in everything if key[1].startswith("spare_")}
     repeated = sorted(key for key, found in chained.items() if len(found) > 1)
-    unchained = sorted(everything - set(chained))
+    chained_spares = sorted(spares & set(chained))
+    unchained = sorted(everything - set(chained) - spares)
     for path, flop in repeated[:5]:
         print(f"FAULT  {'/'.join(path + (flop,))} is on chains {chained[(path, flop)]}")
+    for path, flop in chained_spares[:5]:
+        print(f"FAULT  spare {'/'.join(path + (flop,))} is on chain {chained[(path, flop)]}")
     for path, flop in unchained[:5]:
         print(f"FAULT  {'/'.join(path + (flop,))} is on no chain")
-    faults += len(repeated) + len(unchained)
-    print(f"coverage  {len(chained)} of {len(everything)} flops on chains, {len(unchained)} on none")
+    faults += len(repeated) + len(chained_spares) + len(unchained)
+    print(f"coverage  {len(chained)} of {len(everything) - len(spares)} flops on chains, {len(unchained)} on none;"
+          f" {len(spares)} spare flops off the chains")
 
     if args.output:
         with open(args.output, "w") as output:
