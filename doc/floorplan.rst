@@ -679,3 +679,67 @@ and ``final-lane``. ``check-floorplan-lane`` runs flow/check_floorplan.tcl.
 The check reads the placed DEF and the DEF that placement started from, and
 fails on a miss of the utilization, macro grid, orientation, pin edge and
 halos, pin side and layer, signal layers, scan swap, scan enable or chains.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare gates for metal-only changes. Each group
+holds two ``sg13g2_inv_2``, one each of ``sg13g2_nand2_2``,
+``sg13g2_nor2_2``, ``sg13g2_a21o_2`` (AND-OR) and ``sg13g2_mux2_2``, and one
+``sg13g2_dfrbp_1`` flop. With inverters, the NAND2 and NOR2 give any
+two-input function, the AND-OR and the mux a gated or selected bypass of an
+existing net, and the flop one stage of delay or a state bit. Every input,
+the flop's clock and reset included, is held low by two ``sg13g2_tielo``
+cells of the group, because the fifteen inputs exceed the library's fanout
+limit of 8. Outputs are left open. A change disconnects the inputs it needs
+from the tie net and routes them and the output in metal alone.
+
+The spare flop's clock is tied low. A first layout hung the 19 lane spare
+flops on ``clk``, which deepened the lane tree by two levels and added
+0.23 ns of insertion. A change that uses the flop must therefore run a clock
+wire from the nearest leaf buffer and check its hold at the fast corner.
+
+Groups stand on a square grid of 200 um, which leaves any point at most
+141 um from a grid node. A node over a macro moves to the nearest row, or is
+dropped where no row lies within half a pitch. Where that leaves a row point
+more than 150 um from every group, a group is added at the worst point until
+none is left.
+
+The groups are added at the end of the clock tree stage, after the trees
+are built and repaired and before the last detailed placement. The tree
+builder must not see them, because with the tied spare flops present it
+placed the top's clock buffers in the channel rows, 500 um from their flops.
+Being added after stitching also keeps every spare flop out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of the final cells
+     - Farthest row point
+   * - ``bdu_lane``
+     - 19
+     - 171
+     - 0.7% of 23,782
+     - 143.1 um
+   * - ``bdu_top``
+     - 31
+     - 279
+     - 7.4% of 3,796
+     - 148.0 um
+
+The lane's share is near the usual 1%. The top's is far above it, because
+its cells are few and spread over a spine of 0.415 mm2 and two channels of
+1,173 um each, so the 150 um reach sets the count. Groups in the channels
+stand in the repeater rows beside the ingress and egress wires.
+
+Spare names start with ``spare_``. The floorplan checks count them apart
+from the scan flops, and ``check-spares-lane`` and ``check-spares-top`` read
+each final layout and fail if a group lacks its flop, a spare is unplaced, a
+spare input is off its tie net, a spare output drives a net, or a row point
+lies more than 150 um from every group. Tie nets and spare gates are marked
+don't-touch, so repair leaves them alone. The spare flops are left
+unmarked, and the spare check confirms that each group still has its flop in
+the final layout.

@@ -20,9 +20,10 @@ Hand-off
 ``make handoff`` collects the views from the last whole sign-off run of each
 level into ``build/handoff/`` with a SHA-256 manifest. ``make
 handoff-budgets`` and ``make scan-description`` write the budgets and the
-scan description into ``build/handoff_extra/``. The abstract and timing
-views of the whole block are written into ``build/bdu_top/views/`` and are
-not yet collected by ``make handoff``.
+scan description into ``build/handoff_extra/``, and the abstract and timing
+views of the whole block are written into ``build/bdu_top/views/``. ``make
+handoff`` builds all of these first and collects them, and its manifest
+names the commit and whether the checkout was clean.
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +106,15 @@ edge within the spine.
      - 37 VDD and 38 VSS straps, 4.0 um wide at a 50.4 um pitch, across
        the whole width
 
-Signals inside the block use Metal1 to Metal5 at both levels, and the chip
-must keep out of these layers over the whole outline. TopMetal1 carries the
+Signals inside the block use Metal1 to Metal5 at both levels, and the
+abstract blocks these layers over the whole outline. TopMetal1 carries the
 lanes' supply straps over each lane and the top's stripes over the spine
-and channels. TopMetal2 carries the block's straps. The chip may therefore
-route over the block only on TopMetal2, parallel to the straps and in the
-gaps between them, where the abstract leaves the tracks free. We have not
-tried a chip route over the block.
+and channels, and the abstract blocks exactly these shapes (286 boxes, 8.4%
+of the outline). TopMetal2 carries the block's straps, which are the
+abstract's supply pins. The chip may route over the block on TopMetal1
+between the stripes and on TopMetal2 between the straps. The abstract adds
+no spacing halo round the shapes, so the chip's router must keep the
+layers' spacing to them. We have not tried a chip route over the block.
 
 Power
 -----
@@ -423,9 +426,9 @@ Figures from abstracts and typical-only models
    * - the top's DRC and LVS
      - the lanes as black boxes, on the strength of the lane's own run
    * - the top's antenna check
-     - the lane's abstract, which states no gate area; a stricter copy of
-       the kit's deck, run by hand on the top's GDS with the lanes in it,
-       found no marker
+     - the lane's abstract, which states no gate area; ``make antenna-top``
+       runs a stricter copy of the kit's deck on the top's GDS with the
+       lanes in it
    * - the top's static drop
      - the lanes' current drawn at their TopMetal1 pins
    * - power of both levels, and the static drop computed from it
@@ -435,4 +438,9 @@ Figures from abstracts and typical-only models
    * - the lane's port budgets
      - the top floorplan, not a measurement of the chip
    * - any chip timing through ``bdu_top_*.lib``
-     - the block's timing views, not its netlists
+     - the block's timing views, not its netlists. The views hold no
+       derate and no clock uncertainty, so the chip must derate the block's
+       arcs (``set_timing_derate -cell_check``) or keep that margin. At the
+       slow corner the 5% derate is worth 0.155 ns of setup and 0.150 ns of
+       hold at the ingress ports, 0.138 and 0.113 ns at the AHB-Lite inputs
+       and 0.207 ns at the test ports (run record "Hand-off views of the top").

@@ -9,10 +9,13 @@ are copied from it. ``make eco-lane`` and ``make eco-top`` run the stage
 alone.
 
 The stage extracts the routed wires with the platform's extraction rules and
-times them at the slow and fast corners. The layout is opened only if the
-worst setup slack is below ``ECO_SETUP_MARGIN``, the worst hold slack is
-below ``ECO_HOLD_MARGIN`` (both 0 ns unless set) or the antenna check finds a
-violation. In that case:
+times them at the slow and fast corners, with the capacitance scaled by 1.12
+and 0.88 as sign-off scales it. The layout is opened only if the worst setup
+slack is below ``ECO_SETUP_MARGIN``, the worst hold slack is below
+``ECO_HOLD_MARGIN`` or the antenna check finds a violation. The margins are
+0.5 ns and 0.05 ns at the lane (flow/lane/settings.tcl) and 0.3 ns and
+0.05 ns at the top (flow/top/eco.tcl), and the environment overrides them.
+In that case:
 
 - the fillers are removed and an incremental global route is started;
 - setup, hold and antenna repair run where needed;
@@ -26,10 +29,44 @@ changed cells and rerouted nets in ``eco_changes.rpt`` (lane) or
 ``8_eco_changes.rpt`` (top), and its log ends with a summary of lines that
 start with ``eco:``.
 
-Runs
-----
+In the flow
+-----------
 
-Every run used copies of the routed databases of the passing builds, which
+The release layouts were built with the stage in place (``make gds-lane
+abstract-lane synth-top gds-top``, the build that ``make signoff`` then
+judged). At the lane, the routed database missed the hold margin at the fast
+corner, and the stage repaired it. The setup margin was already met, because
+the clock stage's repair had left +0.530 ns at sign-off's capacitance:
+
+::
+
+   eco: 130 cells added, 24 resized, 0 moved, 0 removed, 280 nets rerouted
+   eco: setup slow +0.530 -> +0.530 ns
+   eco: hold fast +0.015 -> +0.081 ns
+   eco: router violations 0, antenna violations 0 -> 0
+   eco: 7 s
+
+At the top every margin was met, and the stage saved the routed database
+unchanged. ``8_eco.def`` is identical to ``7_route.def`` byte for byte:
+
+::
+
+   eco: 0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted
+   eco: setup slow +0.402 -> +0.402 ns
+   eco: hold fast +0.076 -> +0.076 ns
+   eco: router violations none, nothing rerouted, antenna violations 0 -> 0
+
+The margins and the scaled capacitance came from an earlier build of the
+lane with the spares. Its final report read +0.61 ns of setup on nominal
+wires, while sign-off read +0.334 ns on a path from a Jacobian capture flop
+through weak drivers on long wires (an ``sg13g2_inv_1`` driving 112 fF).
+With the scaled capacitance the stage read +0.253 ns, and with a setup
+margin of 0.5 ns it resized 14 drivers and reached +0.547 ns in 6 s.
+
+Trial runs
+----------
+
+Every trial run used copies of the routed databases of the passing builds, which
 are ``build/bdu_lane/pnr/9_route`` (run ``lane-signoff-pass``) and
 ``build/bdu_top/pnr/7_route`` (run ``top-signoff-pass``). The copies were
 placed in folders under ``build/eco_dev/`` and run with four threads, for

@@ -32,3 +32,20 @@ top-route-lane3,2026-12-22,top,route,2748,61231,0.432,0.000,0.061,0,0,views and 
 lane-signoff-pass,2026-12-22,lane,signoff,23475,341967,0.627,0.000,0.035,0,0,whole sign-off SIGNOFF PASS on the Jacobian-clock layout with the sources of c942bb5
 top-signoff-pass,2026-12-22,top,signoff,2748,66019,1.115,0.000,0.068,0,0,rebuilt on the passing lane's views; whole sign-off SIGNOFF PASS; flat timing closed in both modes at both corners; flat skew 0.234 ns
 release-clean-clone,2026-12-22,both,signoff,,,0.627,0.000,0.036,0,0,make signoff from a fresh clone of 71652a8 in 25 minutes; both levels SIGNOFF PASS; own checks passed
+handoff-budgets,2026-12-22,both,handoff,,,,,,,,port budgets of both levels from their sign-off SDC and clk and hclk insertion from top-signoff-pass and lane-signoff-pass; clk 2.194 to 2.428 ns slow and 0.918 to 1.020 ns fast equal to the flat clock check; hclk 0.523 to 0.540 ns slow and 0.214 to 0.222 ns fast
+scan-description,2026-12-22,both,scan,,,,,,,,18 chains traced from the routed netlists with ports clock length and shift order; lengths agree with the scan-shift run (539 540 526 143); chains from the hand-off netlists identical
+top-currents-cell-pins,2026-12-22,top,currents,,,,,,,,check reads the cells' LEF supply pins; top Metal1 worst 0.6115 VDD and 0.5362 VSS in 0.26 um pin fingers (0.9938 and 0.8712 at 0.16 um before); the 0.44 um rail carries 0.159 mA there (0.361) and 0.1729 mA beside the last VDD stack (0.393)
+top-antenna-strict,2026-12-22,top,antenna,,,,,,,,stricter copy of the kit's antenna deck on the top GDS with the lanes whole; 0 markers; 449 s on one core; 1.8 GB
+lane-eco-hold,2026-12-22,lane,eco,24178,347097,0.691,0.000,0.130,,0,ECO stage on a copy of the lane-signoff-pass routing with ECO_HOLD_MARGIN 0.1; 703 hold buffers added and 42 cells resized; 1356 nets routed again; 0 antenna violations; 4 to 5 s; flow extraction only and no sign-off run; layout equivalence passed
+lane-eco-clean,2026-12-22,lane,eco,23475,341967,0.692,0.000,0.056,,0,ECO stage on the same copy at margin 0; nothing repaired; 10_eco.def equal to 9_route.def byte for byte
+lane-eco-setup,2026-12-22,lane,eco,23475,342002,0.801,0.000,0.056,,0,ECO stage with ECO_SETUP_MARGIN 0.8 to exercise setup repair; 12 cells upsized; 35 nets routed again
+top-eco-clean,2026-12-22,top,eco,,66019,0.474,0.000,0.079,,0,ECO stage on a copy of the top-signoff-pass routing at margin 0; nothing repaired; DEF and netlist equal to 7_route and SPEF equal to the build's
+top-eco-hold,2026-12-22,top,eco,,66033,0.473,0.000,0.103,,0,ECO stage with ECO_HOLD_MARGIN 0.1; 1 buffer added and 1 cell resized; 42 nets routed again; 0 antenna violations; layout equivalence passed
+top-eco-antenna,2026-12-22,top,eco,,62960,0.473,0.000,0.079,,0,ECO stage on a copy of the routed top with 774 lane-boundary diodes removed (185 antenna violations); 212 diodes added; 0 antenna and 0 router violations after
+top-views-abstract,2026-12-22,top,handoff,,,,,,,,abstract of the routed top; 293 signal pins as the interface; VDD 37 and VSS 38 TopMetal2 straps as pins; Metal1 to Metal5 blocked over the outline and TopMetal1 on the grid alone (286 boxes over 8.4%); every abstract check passed; the writer's own file failed 4
+top-views-timing,2026-12-22,top,handoff,,,,,,,,timing views func and shift at slow typ and fast from the sign-off netlists and SPEF of both levels loaded flat; 874 and 910 arcs within 0.01 ps (setup hold tree) and 3.4 ps (clock to output) of flat timing; slow view against fast flat timing failed 874 of 874
+release-bars-prespare,2026-12-22,both,signoff,,,1.115,0.000,0.068,0,0,signoff run --release at both levels on the layouts of f22fd99 with the frozen-outline goals; lane 30 passed and top 31 passed (the top with the kit's extra DRC rules); nothing to burn down
+lane-frozen-outline,2026-12-22,lane,signoff,23776,345531,0.633,0.000,0.082,0,0,whole sign-off with spares and the ECO stage; SIGNOFF PASS 29 passed; die 1108145 um2 within the 1110000 goal; figures recorded into runs/signoff.csv
+top-frozen-outline,2026-12-22,top,signoff,3792,69882,1.069,0.000,0.112,0,0,whole sign-off with spares and the ECO stage; SIGNOFF PASS 30 passed; die 4936266 um2 within the 4940000 goal; flat func setup 0.633 and hold 0.082; own checks passed after the flat-timing and scan-trace checks learnt the spares
+lane-extra-drc,2026-12-22,lane,drc,23776,,,,,,0,signoff --only drc with the kit's extra rules on the final lane GDS; passed in 565 s; now set in signoff/bdu_lane.toml
+content-dates,2026-12-22,both,make,,,,,,,,fresh clone of ceb7f68 beside the build folder rebuilt nothing; a comment added to the top's functional SDC reran top synthesis and every top stage and no lane stage (make -n)

@@ -51,3 +51,6 @@ reason = "the scan flops are swapped in and stitched after the floorplan, and sc
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[decks]
+extra_rules = true                      # the kit's extra DRC rules, which a release of over 10,000 cells leaves out
