@@ -45,7 +45,10 @@ Not checked
 
 - Both runs note ``density was not checked``. The block holds no metal fill,
   and density is left to the chip's fill, as the integration notes say.
-- The lane's extra DRC rules were not run by the release bar. They run in no
-  other check of ours either.
+- The lane's extra DRC rules were not run by the release bar. A later
+  ``signoff run --only drc`` with ``[decks] extra_rules = true`` passed on
+  the final lane's GDS in 565 s (run ``lane-extra-drc``), and the lane's
+  sign-off configuration now sets it, so every whole run of the lane
+  includes them.
 - These runs judged the layouts before the spare cells and the ECO stage.
   The release run of the final layouts is in "Release 1.0".

@@ -104,4 +104,6 @@ Not checked
 - Metal density, and no fill is inserted (sign-off notes ``density was not
   checked`` at both levels).
 - The lane's extra DRC rules, which sign-off leaves out at over 10,000 cells.
+  They passed afterwards in a run of their own (run ``lane-extra-drc``) and
+  are now part of the lane's sign-off.
 - The top's IR drop is fed at its TopMetal2 straps as ideal supplies.
