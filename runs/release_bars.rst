@@ -49,6 +49,7 @@ Not checked
   ``signoff run --only drc`` with ``[decks] extra_rules = true`` passed on
   the final lane's GDS in 565 s (run ``lane-extra-drc``), and the lane's
   sign-off configuration now sets it, so every whole run of the lane
-  includes them.
+  includes them. A ``--release`` run still leaves them out, as its note
+  says.
 - These runs judged the layouts before the spare cells and the ECO stage.
   The release run of the final layouts is in "Release 1.0".

@@ -105,5 +105,5 @@ Not checked
   checked`` at both levels).
 - The lane's extra DRC rules, which sign-off leaves out at over 10,000 cells.
   They passed afterwards in a run of their own (run ``lane-extra-drc``) and
-  are now part of the lane's sign-off.
+  are now part of every whole run of the lane but a ``--release`` run.
 - The top's IR drop is fed at its TopMetal2 straps as ideal supplies.
