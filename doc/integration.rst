@@ -8,11 +8,11 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-Every figure names the run that gave it, by its name in the run table, and
-will be refreshed from the release run. Most come from the passing sign-off
-runs ``lane-signoff-pass`` and ``top-signoff-pass`` (run record "Sign-off of
-the top", section "Passing run") and from ``handoff-budgets`` and
-``scan-description`` (run record "Hand-off budgets and scan description").
+Every figure names the run that gave it, by its name in the run table.
+Unless another run is named, a figure comes from the release run
+``release-1.0`` (run record "Release run of 1.0"), in which ``make release``
+rebuilt both levels, signed them off and built the hand-off, budgets and
+scan description included.
 
 Hand-off
 --------
@@ -54,9 +54,9 @@ names the commit and whether the checkout was clean.
 
 Flat timing reads the top's netlist and SPEF, links each lane instance to
 the lane's netlist and reads the lane's SPEF under it. ``make
-flat-timing-top`` repeats it. In ``top-signoff-pass`` it gave a setup WNS of
-0.627 ns (func, slow) and a hold WNS of 0.036 ns (func, fast), and 4.131 ns
-and 0.072 ns in the shift mode.
+flat-timing-top`` repeats it. In ``release-1.0`` it gave a setup WNS of
+0.633 ns (func, slow) and a hold WNS of 0.082 ns (func, fast), and 4.047 ns
+and 0.099 ns in the shift mode; every case met at both corners.
 
 Pins and routing over the block
 -------------------------------
@@ -137,23 +137,26 @@ it and must be covered by the chip's own budget.
      - Value
      - Run
    * - power on the testbench's workload, typical corner
-     - 258 mW (251 mW in the SRAMs)
-     - ``top-signoff-pass``
+     - 258 mW, of which 251 mW in the four lanes (30.5 mW of each lane's
+       62.75 mW in its SRAMs)
+     - ``release-1.0``
    * - supply current at 1.2 V, from that power
      - about 215 mA
      - derived
    * - static drop, top grid (VDD, VSS)
-     - 0.262%, 0.198% (limit 1.0%)
-     - ``top-signoff-pass``
+     - 0.233%, 0.141% (limit 1.0%)
+     - ``release-1.0``
    * - static drop, inside a lane
-     - 0.065% (limit 2.0%)
-     - ``lane-signoff-pass``
+     - 0.063%, 0.065% (limit 2.0%)
+     - ``release-1.0``
    * - sum of both levels
-     - 0.327% (limit 3%)
-     - ``make check-currents`` on both runs
+     - 0.298% (limit 3%)
+     - ``make check-currents`` in ``release-1.0``
 
 DC current density stays within the technology LEF's limits on every layer
-of both grids (``make check-currents`` on both runs).
+of both grids (``make check-currents`` in ``release-1.0``). The worst is a
+Metal1 piece of the top at 0.55 of its limit, in a cell's supply pin taken
+at its drawn width; on the real rail it is 0.39 (runs/currents.rst).
 
 Clocks
 ------
@@ -179,42 +182,43 @@ the unit's own registers is the reference of every port budget.
    * - ``clk``
      - slow
      - 9,182
-     - 2.194
-     - 2.428
-     - 2.311
+     - 2.199
+     - 2.427
+     - 2.356
    * - ``clk``
      - fast
      - 9,182
-     - 0.918
-     - 1.020
-     - 0.983
+     - 0.924
+     - 1.021
+     - 1.002
    * - ``hclk``
      - slow
      - 143
-     - 0.523
-     - 0.540
-     - 0.530
+     - 0.493
+     - 0.503
+     - 0.498
    * - ``hclk``
      - fast
      - 143
-     - 0.214
-     - 0.222
-     - 0.218
+     - 0.204
+     - 0.210
+     - 0.208
 
-The ``clk`` figures are those of ``make clock-check-top`` on
-``top-signoff-pass`` and ``lane-signoff-pass``. That check leaves ``hclk``
-out, so ``handoff-budgets`` measured both clocks again in the same way, and
-its ``clk`` figures equal the check's. The skew over both levels is
-0.234 ns at the slow corner and 0.102 ns at the fast one, against 0.7 ns,
-and each lane's clock pin is reached 0.818 to 0.825 ns after the ``clk``
-pin (slow).
+The ``clk`` figures are those of ``make clock-check-top`` in
+``release-1.0``. That check leaves ``hclk`` out, so the budget step measured
+both clocks again in the same way, and its ``clk`` figures equal the
+check's. The earliest ``clk`` sinks are SRAM clock pins of the lanes (mean
+2.246 ns slow, 0.949 ns fast), and the lanes' flops lie at a mean of
+2.310 ns and 0.986 ns. The skew over both levels is 0.228 ns at the slow
+corner and 0.097 ns at the fast one, against 0.7 ns, and each lane's clock
+pin is reached 0.813 to 0.814 ns after the ``clk`` pin (slow).
 
 The chip root balances the unit against the link receiver and packer next
 door. For that it treats the unit's ``clk`` pin as a sink whose own
 insertion is the range above, which
 ``bdu_top_clock_latency_{slow,fast}.sdc`` states as ``set_clock_latency
--min`` and ``-max`` on the unit's clock pins. The insertion falls by
-1.33 ns from the slow to the fast corner, so a balance struck at one corner
+-min`` and ``-max`` on the unit's clock pins. The insertion at the top's registers falls by
+1.35 ns from the slow to the fast corner, so a balance struck at one corner
 must be checked for hold at the other. A timing view that states the block's
 clock tree paths already holds these figures, so the latency files serve the
 balancing only and must not be added to timing through such a view.
@@ -284,8 +288,8 @@ mode.
 
 To place a budget against the edge at the unit's clock pin, the mean
 register arrival of the corner is added. Ingress data must therefore reach
-its pin by 3.2 + 2.311 = 5.511 ns after the ``clk`` edge at the pin (slow)
-and hold until 0.983 ns after it (fast). An output budget leaves the chip
+its pin by 3.2 + 2.356 = 5.556 ns after the ``clk`` edge at the pin (slow)
+and hold until 1.002 ns after it (fast). An output budget leaves the chip
 that much time from the pin to its capture flop, so the unit's own path
 ends 8.0 - 4.0 - 0.24 = 3.76 ns after the edge at its registers.
 
@@ -386,8 +390,8 @@ shift order from ``scan_in``, with the shift settings taken from the shift
 constraints. ``make scan-description`` traces it from the routed netlists
 that ``make scan-shift`` simulates, and ``make check-scan-description``
 compares it with the lengths that the simulation measured. In
-``scan-description`` every chain agreed, and the chains traced from the
-hand-off netlists were the same.
+``release-1.0`` every chain agreed. In the run ``scan-description`` the
+chains traced from the hand-off netlists were also the same.
 
 Fill, density and antennas
 --------------------------
@@ -404,13 +408,18 @@ A net that crosses the block edge is checked for antennas only in part by
 each side. Inside, every port drives or is driven by a buffer, and the
 ingress and egress wires run along the channel, about the width of a lane,
 from the pin to the buffer in the spine. In the netlist of
-``top-signoff-pass`` all 90 ingress input nets carry an ``sg13g2_antennanp``
+``release-1.0`` all 90 ingress input nets carry an ``sg13g2_antennanp``
 diode inside the block. The other 81 inputs, on the
 south edge, have none, so the chip's wire to them ends on the gate of a
 port buffer alone. Outputs are driven by buffers. The chip's antenna check
 must therefore see the inside part of each edge net, from the GDS or from
-the gate and diffusion areas of the abstract, which we have not yet
-checked.
+the block's abstract: for each signal pin it states the metal and cut areas
+inside the block and the gate and diffusion areas behind them
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and
+the ratios), as written from the routed top. Inside the block, ``make
+antenna-top`` ran a stricter copy of the kit's antenna deck on the top's GDS
+with the lanes whole and found no marker (``release-1.0``, 337 s). No
+antenna check has been run on a chip with the block in place.
 
 Figures from abstracts and typical-only models
 ----------------------------------------------
@@ -420,7 +429,7 @@ Figures from abstracts and typical-only models
 
    * - Figure
      - Rests on
-   * - the top's sign-off timing (setup 1.115 ns, hold 0.068 ns)
+   * - the top's sign-off timing (setup 1.069 ns, hold 0.112 ns)
      - the lanes' timing views; the flat timing above reads both
        netlists instead
    * - the top's DRC and LVS
@@ -441,6 +450,8 @@ Figures from abstracts and typical-only models
      - the block's timing views, not its netlists. The views hold no
        derate and no clock uncertainty, so the chip must derate the block's
        arcs (``set_timing_derate -cell_check``) or keep that margin. At the
-       slow corner the 5% derate is worth 0.155 ns of setup and 0.150 ns of
-       hold at the ingress ports, 0.138 and 0.113 ns at the AHB-Lite inputs
-       and 0.207 ns at the test ports (run record "Hand-off views of the top").
+       slow corner the 5% derate is worth 0.159 ns of setup and 0.150 ns of
+       hold at the ingress ports, 0.136 and 0.111 ns at the AHB-Lite inputs
+       and 0.212 ns at the test ports (``make check-models`` in
+       ``release-1.0``; the method is in the run record "Hand-off views of
+       the top").

@@ -11,54 +11,68 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
-## Targets and results
+## Release 1.0
 
-Both levels pass the whole sign-off (`SIGNOFF PASS`), and the project's own
-checks pass, on the layouts built from commit c942bb5
-(runs `lane-signoff-pass` and `top-signoff-pass` in `runs/runs.csv`, records
-`runs/signoff_lane.rst` and `runs/signoff_top.rst`). Timing figures are at the
-slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with
-extracted parasitics and 5% OCV. The SRAM figures rest on the kit's Liberty
-views of the macros.
+The design is released as 1.0 (tag `v1.0`). Both levels pass the whole
+sign-off at the release bars (`SIGNOFF PASS` from `signoff run --release`),
+and every check of ours passes, in the release run recorded in
+runs/release.rst. The figures below come from that run, which rebuilt both
+levels from RTL to GDS in a fresh clone with an empty build folder.
+The release run is of commit edf8f1d: a fresh clone with an empty build
+folder and an empty HOME, 24 min 27 s, exit 0 (run `release-1.0`). Later
+commits change only documentation and run records.
+
+Timing figures are at the slow corner (1.08 V, 125 C) for setup and the fast
+corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
+SRAM figures rest on the kit's Liberty views of the macros.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock `clk`, setup | 8.0 ns, 0.24 ns uncertainty | +0.627 ns lane, +1.115 ns top, +0.627 ns flat | sign-off runs, `make flat-timing-top` |
-| Main clock, hold | 0.05 ns uncertainty | +0.035 ns lane, +0.068 ns top, +0.036 ns flat | the same |
-| Fabric clock `hclk` | 20.0 ns, 0.40 ns uncertainty | met in every mode and corner | `top-signoff-pass` (slack, 48 items) |
-| Scan shift mode | 40 ns | setup +4.131 ns, hold +0.072 ns flat | `make flat-timing-top` |
-| Port budgets | in 3.2 ns, out 4.0 ns, AHB-Lite 9.0 ns | met, at the mean clock arrival | `top-signoff-pass` (sdc, slack) |
-| Insertion to every flop and SRAM clock pin | 5.1 ns | 2.428 ns | `make clock-check-top` |
-| Skew over both levels, without derate | 0.7 ns | 0.234 ns slow, 0.102 ns fast | `make clock-check-top` |
-| Top to lane clock pin | 1.8 ns | 0.818 to 0.825 ns | `make clock-check-top` |
-| Bank `A_CLK` to capture flops, with derate | 0.25 ns | 0.214 ns | `make clock-check-top` |
-| Die | 4:3, at most 7 mm2 | 2,565.60 x 1,924.02 um, 4.94 mm2, aspect 1.3335 | `top-signoff-pass` (goals) |
-| Lane outline at 62% utilization | 62% of the rows at the start of placement | 1,172.64 x 945.00 um, 62.0% | `lane-synth-first`, doc/floorplan.rst |
+| Main clock `clk`, setup | 8.0 ns, 0.24 ns uncertainty | +0.633 ns lane, +1.069 ns top, +0.633 ns flat | sign-off runs, `make flat-timing-top` |
+| Main clock, hold | 0.05 ns uncertainty | +0.082 ns lane, +0.112 ns top, +0.082 ns flat | the same |
+| Fabric clock `hclk` | 20.0 ns, 0.40 ns uncertainty | met in every mode and corner | top sign-off (slack, 48 items) |
+| Scan shift mode | 40 ns | setup +4.047 ns, hold +0.099 ns flat | `make flat-timing-top` |
+| Port budgets | in 3.2 ns, out 4.0 ns, AHB-Lite 9.0 ns | met, at the mean clock arrival | top sign-off (sdc, slack) |
+| Insertion to every flop and SRAM clock pin | 5.1 ns | 2.427 ns | `make clock-check-top` |
+| Skew over both levels, without derate | 0.7 ns | 0.228 ns slow, 0.097 ns fast | `make clock-check-top` |
+| Top to lane clock pin | 1.8 ns | 0.813 to 0.814 ns | `make clock-check-top` |
+| Bank `A_CLK` to capture flops, with derate | 0.25 ns | 0.222 ns | `make clock-check-top` |
+| Die, frozen outline | 4:3, at most 4,940,000 um2 | 2,565.60 x 1,924.02 um, 4,936,266 um2, aspect 1.3335 | top sign-off (goals) |
+| Lane, frozen outline | at most 1,110,000 um2 | 1,172.64 x 945.00 um, 1,108,145 um2 | lane sign-off (goals) |
 | Channels between lanes | at most 30 um | 29.82 um | doc/floorplan.rst |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 at both levels | sign-off routing check |
-| Static IR drop | 3% (lane 2.0%, top 1.0%) | 0.065% + 0.262% = 0.327% | `make check-currents` |
-| DC current density | technology LEF | worst 0.99 of the limit, on a Metal1 piece inside a cell pin judged at the least width; 0.23 on Metal4 and below 0.06 above | `make check-currents`, runs/currents.rst |
+| Static IR drop | 3% (lane 2.0%, top 1.0%) | 0.065% + 0.233% = 0.298% | `make check-currents` |
+| DC current density | technology LEF | worst 0.55 of the Metal1 limit at the top, in a cell's supply pin taken at its drawn width (0.39 on the real rail, runs/currents.rst) | `make check-currents` |
+| Antennas across the lane edge | kit's rule, ratio up to 220 may stand | no marker | `make antenna-top` |
+| Spare cells within reach | every row point within about 150 um | 143.1 um lane, 148.0 um top | `make check-spares-lane`, `make check-spares-top` |
 | Throughput | 2.0 rays per cycle | 2.000 | testbench workload run |
-| Router violations, DRC, LVS | none | 0 at both levels | sign-off runs |
-| Size | lane about 31,000 cells, top about 15,000 | lane 20,670, top 1,924 (synthesized) | runs/synthesis.rst |
+| Router violations, DRC, LVS | none, at the release bars | 0 at both levels; the kit's extra DRC rules pass at the top in the release run and at the lane in a run of their own (`lane-extra-drc`) | release sign-off |
+| Size | lane about 31,000 cells, top about 15,000 | lane 20,670, top 1,928 (synthesized) | runs/synthesis.rst |
 
 The sizing parameter `CORRECTION_STAGES` is 2, the planned value. The unit
 synthesizes to about 84,600 cells against the planned 139,000, because a
 correction stage is about 3,600 cells rather than 12,000; no function was
-added or cut to reach a size. Power on the testbench's workload is 258 mW
-for the unit (62.7 mW a lane, most of it in the SRAMs), at the typical
-corner.
+added or cut to reach a size. Placed, the lane has 23,776 cells, 171 of them
+spares, and the top 3,792 cells, 279 of them spares. Power on the
+testbench's workload is 258 mW for the unit (62.75 mW a lane, 30.5 mW of it in
+the SRAMs), at the typical corner.
 
-`make signoff` in a fresh clone repeated every figure above in 25 minutes
-(runs/release.rst).
+The RTL is frozen at commit 6b30386.
 
-The RTL is frozen at commit 6b30386. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+## Closed and open
 
-## Open items
+Closed for 1.0: the whole sign-off and the release bars at both levels with
+the frozen outline as goals; flat timing over both levels in both modes at
+both corners; an ECO stage on the routed database at both levels; spare
+cell groups at both levels; the stricter antenna run on the top's GDS as a
+step of `make signoff`; the true figure of the top's worst Metal1 current;
+rebuilds by content; the hand-off views of the unit.
+
+Open:
 
 - Metal density was not checked (sign-off prints "density was not checked"),
-  and no metal fill is inserted.
+  and no metal fill is inserted. The chip's fill must cover the block
+  (doc/integration.rst, "Fill, density and antennas").
 - The top's IR drop is fed at its TopMetal2 straps as ideal supplies; the
   chip's own pads or bumps are not modelled.
 - In test mode `rst_n` must stay low across two `clk` edges (doc/interface.rst,
@@ -66,12 +80,22 @@ reason from a report, a review or a failing test, given in its commit.
   showed.
 - Five control mutants at the top survive because no legal input reaches
   them (runs/mutants.rst); the check passes at 15 of 20.
-- The worst supply segment of the top reaches 0.99 of the Metal1 current
-  limit. It lies inside a cell pin, where the check takes the least wire
-  width, so the figure is high, but no wider shape was measured there.
-- Sign-off's antenna check sees the lane only through its abstract. A
-  stricter copy of the kit's antenna deck, run by hand on the top GDS, found
-  no marker; it is not part of the flow.
+- No metal-only change has yet been laid in through a spare group.
+- The release bars leave the kit's extra DRC rules out of the lane, which
+  has over 10,000 cells. They passed on the same lane GDS in a run of their
+  own (`lane-extra-drc`), not in the release run.
+- Each spare flop has its clock pin tied low, so a change that uses one
+  must also bring it a clock wire from the nearest clock net.
+- The unit's timing views hold no derate and no clock uncertainty; the chip
+  must derate their checks or keep that margin (doc/integration.rst).
+
+The stricter antenna run stands beside sign-off's own antenna check because
+sign-off judges the top with each lane as its abstract, which states no gate
+or diode area, so a net that crosses a lane edge is never judged whole
+there. `make antenna-top` runs a stricter copy of the kit's antenna deck on
+the top's GDS, where the lanes stand whole and a diode counts only for the
+layers at which it already joins the net. It fails on any marker except a
+metal ratio up to 220 against the limit of 200 (runs/antenna_top.rst).
 
 ## Layout
 
@@ -91,15 +115,27 @@ reason from a report, a review or a failing test, given in its commit.
 ## Running
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD with
-`$FLOW_HOME`, KLayout, Python 3 with NumPy, the four tools listed in
-`tools/README.rst`, and the installed `signoff` command, which is the
-project's sign-off.
+`$FLOW_HOME`, OpenSTA (`sta`), KLayout, Python 3 with NumPy and Tkinter, the
+four tools listed in `tools/README.rst`, and the installed `signoff`
+command, which is the project's sign-off. Only `SIGNOFF PASS` from that
+command counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, four-state check, both levels through routing, floorplan checks, early sign-off and equivalence |
+| `make ci` | the test command: testbench, four-state check, both levels through routing and the ECO stage, floorplan, route and spare checks, early sign-off and equivalence |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks on both levels, and the model's self-check |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each and then every check of ours, and builds the hand-off |
+| `make release` | the same, with sign-off held to the release bars |
+| `make eco-lane`, `make eco-top` | the ECO stage on the routed database; `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN` override its margins |
+| `make check-spares-lane`, `make check-spares-top` | spare groups tied off, placed and within reach on each final layout |
+| `make antenna-top` | the stricter antenna deck on the top's GDS with the lanes whole |
 | `make scan-shift` | shifts a pattern through all 18 scan chains of the routed unit |
 | `make xprop` | four-state simulation with no control output unknown after reset |
-| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, SDC and the flat timing report into `build/handoff/` |
+| `make handoff` | the unit's abstract and timing views with their check against flat timing, budgets, scan description, GDS, LEF, Liberty, netlists, SPEF and SDC, into `build/handoff/` with a manifest naming the commit |
+
+Make reruns a stage when the content of its inputs changes, not their
+dates. `flow/content_dates.py` keeps the hash and date of every source file
+in `build/.content/`, so a fresh checkout with `build/` linked to an earlier
+build folder reuses every stage whose inputs are unchanged
+(runs/content_dates.rst). Force a stage with `make -B` or by deleting its
+output.
