@@ -126,3 +126,12 @@ Nothing failed. What the run did not check:
   note).
 - Mutants: two survive at the lane and five control mutants at the top
   (runs/mutants.rst); both levels pass the check at its bars.
+
+The test command
+----------------
+
+``.ci/run`` (``make ci``) in a fresh clone of commit f3e0640, which carries
+this record, with an empty HOME: ``ci: 18 passed, 0 failed`` in 4 min 33 s.
+The commit that adds this paragraph changes only this file, and the test
+command ran again on it before the tag ``v1.0`` was set (runs/runs.csv,
+``ci-release``).
