@@ -24,8 +24,8 @@ and nothing was out of date:
    2026-12-22 07:30:16.386581831 +0000 constraints/bdu_top_func.sdc
    $ make -q gds-lane abstract-lane synth-top gds-top; echo $?
    0
-   $ make -n gds-lane abstract-lane synth-top gds-top | grep -c "laypnr\|gatesyn\|klayout"
-   0
+   $ make -n gds-lane abstract-lane synth-top gds-top    # synthesis, layout or KLayout command lines:
+   (none)
    $ stat -c '%y %n' constraints/bdu_top_func.sdc
    2026-12-22 06:02:44.677061508 +0000 constraints/bdu_top_func.sdc
 
@@ -41,7 +41,7 @@ stage would:
 ::
 
    $ make -n CONTENT_RECORD=/tmp/dates_copy.json gds-lane abstract-lane synth-top gds-top
-   gatesyn tools/synth.tcl bdu_top ...
+   (synthesis of bdu_top with tools/synth.tcl) ...
    flow/top/floorplan.tcl  flow/top/scan.tcl  flow/top/power.tcl  flow/top/place.tcl
    flow/top/cts.tcl  flow/top/grt.tcl  flow/top/route.tcl  flow/top/eco.tcl
    cp build/bdu_top/pnr/8_eco.odb ...  flow/top/gds.py
