@@ -15,9 +15,10 @@ the top, ran every check of ours and built the hand-off. It took 24 min
 27 s of wall time (109 min 26 s of user CPU) and exited 0. Its full log
 is not committed; the lines below are copied from it.
 
-Commits after edf8f1d change only documentation and run records, so the
-release tag ``v1.0`` names a tree whose RTL, constraints, flow, tools and
-sign-off configuration equal those of the run.
+Commits after edf8f1d change only documentation and run records, so commit
+746f661, which release 1.0 names, holds RTL, constraints, flow, tools and
+sign-off configuration equal to those of the run. The release is named by
+that commit's hash. The repository holds no tag for it.
 
 Verdicts
 --------
@@ -132,6 +133,5 @@ The test command
 
 ``.ci/run`` (``make ci``) in a fresh clone of commit f3e0640, which carries
 this record, with an empty HOME: ``ci: 18 passed, 0 failed`` in 4 min 33 s.
-The commit that adds this paragraph changes only this file, and the test
-command ran again on it before the tag ``v1.0`` was set (runs/runs.csv,
-``ci-release``).
+The commit that adds this paragraph, 746f661, changes only this file, and the
+test command ran again on it (runs/runs.csv, ``ci-release``).

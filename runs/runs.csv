@@ -50,4 +50,4 @@ top-frozen-outline,2026-12-22,top,signoff,3792,69882,1.069,0.000,0.112,0,0,whole
 lane-extra-drc,2026-12-22,lane,drc,23776,,,,,,0,signoff --only drc with the kit's extra rules on the final lane GDS; passed in 565 s; now set in signoff/bdu_lane.toml
 content-dates,2026-12-22,both,make,,,,,,,,fresh clone of ceb7f68 beside the build folder rebuilt nothing; a comment added to the top's functional SDC reran top synthesis and every top stage and no lane stage (make -n)
 release-1.0,2026-12-22,both,signoff,,,0.633,0.000,0.082,0,0,make release in a fresh clone of edf8f1d with an empty build folder and HOME; 24 min 27 s; SIGNOFF PASS lane 30 passed and top 31 passed at the release bars; every own check passed; figures equal lane-frozen-outline and top-frozen-outline; runs/release.rst
-ci-release,2026-12-22,both,ci,,,,,,,,.ci/run in fresh clones with an empty HOME: ci 18 passed and 0 failed on f3e0640 (4 min 33 s) and again on the commit tagged v1.0
+ci-release,2026-12-22,both,ci,,,,,,,,.ci/run in fresh clones with an empty HOME: ci 18 passed and 0 failed on f3e0640 (4 min 33 s) and again on 746f661

@@ -13,7 +13,7 @@ for the tables and status.
 
 ## Release 1.0
 
-The design is released as 1.0 (tag `v1.0`). Both levels pass the whole
+The design was released as 1.0 at commit 746f661. Both levels pass the whole
 sign-off at the release bars (`SIGNOFF PASS` from `signoff run --release`),
 and every check of ours passes, in the release run recorded in
 runs/release.rst. The figures below come from that run, which rebuilt both
