@@ -47,8 +47,38 @@ check {$groups >= $::env(SPARE_GROUPS_MIN) && $flops == $groups} \
   "$groups spare groups of $cells cells with $flops flops, at least $::env(SPARE_GROUPS_MIN) groups"
 check {$unplaced == 0} "every spare placed ($unplaced not)"
 
+# CELLS USED BY A CHANGE
+# Each one listed as used must drive a net that something reads.
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^used (\S+)$} $line -> name]} {
+      lappend used $name
+    }
+  }
+  close $channel
+  set idle {}
+  foreach name $used {
+    set inst [[ord::get_db_block] findInst $name]
+    set loads 0
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set loads [expr {[[$iterm getNet] getITermCount] - 1}]
+        }
+      }
+    }
+    if {$loads == 0} {
+      lappend idle $name
+    }
+  }
+  check {[llength $used] > 0 && [llength $idle] == 0} \
+    "[llength $used] spare cells used by a change, each driving a load ([llength $idle] not: [lrange $idle 0 2])"
+}
+
 # TIES
-set faults [spare_faults]
+set faults [spare_faults $used]
 check {[llength $faults] == 0} "spare inputs tied, outputs open ([llength $faults] faults [lrange $faults 0 2])"
 
 # REACH

@@ -3,6 +3,7 @@
 # from the routed top, and its timing views from the netlists and parasitics
 # of the last whole sign-off runs of both levels, loaded flat as the flat
 # timing loads them.
+VIEW_PNR_DIR ?= $(TOP_PNR_DIR)
 TOP_VIEWS_DIR ?= $(TOP_DIR)/views
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typ fast
@@ -21,12 +22,12 @@ timing-models-top: $(TOP_VIEW_LIBS)
 
 # The abstract reads the layout files themselves, so that asking for it
 # never starts a layout stage.
-$(TOP_VIEW_LEF): $(TOP_PNR_DIR)/final.odb flow/top/abstract.tcl flow/top/abstract.py doc/interface.rst
+$(TOP_VIEW_LEF): $(VIEW_PNR_DIR)/final.odb flow/top/abstract.tcl flow/top/abstract.py doc/interface.rst
 	mkdir -p $(TOP_VIEWS_DIR)
-	PNR_DIR=$(TOP_PNR_DIR) VIEWS_DIR=$(TOP_VIEWS_DIR) $(PNR) -threads $(PNR_THREADS) -exit flow/top/abstract.tcl \
+	PNR_DIR=$(VIEW_PNR_DIR) VIEWS_DIR=$(TOP_VIEWS_DIR) $(PNR) -threads $(PNR_THREADS) -exit flow/top/abstract.tcl \
 	  > $(TOP_VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(TOP_VIEWS_DIR)/abstract.log; exit 1)
 	python3 flow/top/abstract.py --raw $(TOP_VIEWS_DIR)/bdu_top_raw.lef --grid $(TOP_VIEWS_DIR)/bdu_top_grid.txt \
-	  --def $(TOP_PNR_DIR)/final.def --lane-def $(LANE_SIGNOFF)/layout/final.def --interface doc/interface.rst \
+	  --def $(VIEW_PNR_DIR)/final.def --lane-def $(LANE_SIGNOFF)/layout/final.def --interface doc/interface.rst \
 	  $@ > $(TOP_VIEWS_DIR)/abstract_check.rpt || (cat $(TOP_VIEWS_DIR)/abstract_check.rpt; rm -f $@; exit 1)
 	tail -1 $(TOP_VIEWS_DIR)/abstract_check.rpt
 
@@ -59,7 +60,7 @@ handoff: abstract-top timing-models-top check-models handoff-budgets check-scan-
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
 	  $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
-	cp $(TOP_DIR)/pnr/final.gds $(HANDOFF_DIR)/gds/bdu_top.gds
+	cp $(VIEW_PNR_DIR)/final.gds $(HANDOFF_DIR)/gds/bdu_top.gds
 	cp $(LANE_DIR)/pnr/final.gds $(HANDOFF_DIR)/gds/bdu_lane.gds
 	cp $(TOP_VIEW_LEF) $(LANE_DIR)/pnr/bdu_lane.lef $(HANDOFF_DIR)/lef/
 	cp $(TOP_VIEW_LIBS) $(HANDOFF_DIR)/lib/

@@ -183,10 +183,10 @@ proc report_spare_cover {} {
 # SPARE CHECKS
 # Every spare input must sit on a net driven by a spare tie and nothing else,
 # and no spare output may drive a net.
-proc spare_faults {} {
+proc spare_faults {{used {}}} {
   set faults {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]]} {
+    if {![string match spare_* [$inst getName]] || [$inst getName] in $used} {
       continue
     }
     set tie [string match spare_*_tie* [$inst getName]]
