@@ -128,12 +128,15 @@ Ray and result formats
    * - ``[32]``
      - input flag: the ray's saturated or bad-pixel bit was set
    * - ``[33]``
-     - range flag: an index was clamped, or a Gauss-Newton stage saturated
+     - range flag: an index was clamped, a Gauss-Newton stage saturated, or
+       (in revision 2) the water or bone path length is negative
 
-Flagged rays are computed like any other. The arithmetic that gives a result
-from a ray and its tile's tables is specified in the plan (doc/plan.rst,
-section "Arithmetic") and is reproduced bit for bit by the reference model in
-``model/``.
+Flagged rays are computed like any other. A negative path length lies
+outside the calibrated basis, as with contrast agent or metal in the ray, so
+the reconstruction must treat that result as out of range. The arithmetic
+that gives a result from a ray and its tile's tables is specified in the plan
+(doc/plan.rst, section "Arithmetic") and is reproduced bit for bit by the
+reference model in ``model/``.
 
 Ingress and egress
 ------------------
@@ -173,7 +176,7 @@ Only 32-bit transfers are supported (``hsize`` = 3'b010, ``haddr[1:0]`` = 0).
    * - 0x00000
      - ID
      - RO
-     - 0x42445501
+     - 0x42445502 in revision 2, 0x42445501 in revision 1
    * - 0x00004
      - CTRL
      - RW
@@ -197,7 +200,8 @@ Only 32-bit transfers are supported (``hsize`` = 3'b010, ``haddr[1:0]`` = 0).
    * - 0x0001C
      - RANGE_FLAGGED
      - RO
-     - egress results with the range flag
+     - egress results with the range flag, in revision 2 also those flagged
+       for a negative length
    * - 0x10000 + 0x4000 L + 4 W
      - ITAB L
      - RW
@@ -314,3 +318,11 @@ edges. The flops that drive SRAM pins, the lanes' result valids and the
 egress register clear only on a ``clk`` edge, so a shorter pulse between two
 edges clears the rest of the pipeline but not them, and can leave a result
 behind and a lane busy.
+
+Revisions
+---------
+
+This note gives revision 2 of the interface. Revision 1 is release 1.0 and
+differs only in the range flag of a result with a negative length and in the
+ID value, as the result format and the register table state. Both revisions
+are listed in the plan (Glaslyn-BDU plan, section "Revisions").

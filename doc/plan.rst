@@ -82,6 +82,12 @@ The result is the output of the last stage, the input flag is the ray's
 saturated or bad-pixel bit, and the range flag is the OR of the clamps and of
 every stage's saturation.
 
+In revision 2 the range flag is also set when the water or the bone path
+length of the result is negative, which is when bit 15 or bit 31 of the result
+is set. Such a length lies outside the calibrated basis, as with contrast agent
+or metal in the ray. The lanes still give the flag of revision 1, and the
+top's egress register adds the signs (section "Ray path").
+
 Accuracy
 ~~~~~~~~
 
@@ -118,8 +124,15 @@ with 0 to 250 mm of water and 0 to 40 mm of bone, we see:
 The second stage changes 21.2% of the rays, and on those it lowers the RMS
 error from 28.2 to 22.8 LSB in water and from 39.0 to 31.4 LSB in bone. With
 Poisson noise at 100,000 counts per bin in air the figures barely move
-(20.8% changed). No physical ray raises the range flag. The full report is
-runs/model_accuracy.txt, written by ``python3 model/accuracy.py``.
+(20.8% changed). No physical ray raises the range flag through a clamp or a
+saturation. The full report is runs/model_accuracy.txt, written by
+``python3 model/accuracy.py``.
+
+With the rule of revision 2, rays with little water or bone whose estimate
+falls below zero raise the flag as well. With two stages that is 1 of the
+20,000 noiseless rays (2 with one stage) and 142 of the 20,000 rays with noise
+(0.7%). Where the water length was negative the ray held at most 3.3 mm of
+water, and where the bone length was negative at most 5.1 mm of bone.
 
 Lane pipeline
 -------------
@@ -397,7 +410,8 @@ A beat passes four register stages in the top and the lane between them.
      - each lane's result is registered beside its pins
    * - 3
      - egress register
-     - the two results of a pair are merged onto ``out_data``
+     - the two results of a pair are merged onto ``out_data``, and in
+       revision 2 each slot's range flag also takes the signs of its lengths
 
 The acceptance rule of doc/interface.rst is decided in front of the ingress
 register, so a beat is accepted on the edge that samples it. The register
@@ -426,7 +440,8 @@ the lane.
 
 Counters count from registered flags, one cycle after the event. The input
 flags are taken from the ingress register and the range flags from the egress
-register, so each counter adds 0, 1 or 2 per cycle.
+register, so each counter adds 0, 1 or 2 per cycle. In revision 2
+RANGE_FLAGGED therefore also counts the results flagged for a negative length.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -630,3 +645,13 @@ edge, egress on the east and the clocks, resets, AHB-Lite and scan ports on
 the south edge within the spine. The sizes are derived from the first
 synthesis in doc/floorplan.rst, which also gives the lane's macro placement
 and pin plan.
+
+Revisions
+---------
+
+- Revision 1 is release 1.0.
+- Revision 2 also sets the range flag of a result with a negative water or
+  bone path length (section "Result"), and its ID register reads another value
+  (Glaslyn-BDU interface, section "Registers"). It is laid into the released
+  1.0 top as a metal-only change, and the lanes do not change. Latency, order
+  and every other register are those of revision 1.
