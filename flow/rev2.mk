@@ -78,19 +78,22 @@ signoff-rev2: $(REV2_PNR_DIR)/final.gds $(REV2_NETLIST)
 	signoff run signoff/bdu_top_rev2.toml $(SIGNOFF_FLAGS) --out $(REV2_SIGNOFF)
 
 # FOUR-STATE RESET CHECK
-# The RTL run takes the patched sources, the netlist run the layout netlists
-# that the scan check simulates.
+# Both runs take the patched bench, which expects the new ID. The RTL run
+# takes the patched sources, the netlist run the layout netlists that the scan
+# check simulates.
 REV2_XPROP_DIR := $(REV2_DIR)/xprop
 
 xprop-rev2: $(REV2_SOURCES)
 	mkdir -p $(REV2_XPROP_DIR)
-	sed -e 's|^rtl/|$(REV2_DIR)/src/rtl/|' tests/xprop/files.f > $(REV2_XPROP_DIR)/rtl.f
+	sed -e 's|^rtl/|$(REV2_DIR)/src/rtl/|' -e 's|^tests/|$(REV2_DIR)/src/tests/|' tests/xprop/files.f \
+	  > $(REV2_XPROP_DIR)/rtl.f
 	$(call run_xprop,$(REV2_XPROP_DIR)/rtl.f,$(REV2_XPROP_DIR)/rtl)
 
-xprop-rev2-layout: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
+xprop-rev2-layout: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(REV2_SOURCES)
 	mkdir -p $(REV2_XPROP_DIR)
 	sed -e 's|^build/bdu_top/synth/bdu_top.v$$|$(SCAN_TOP_NETLIST)|' \
-	  -e 's|^build/bdu_lane/synth/bdu_lane.v$$|$(SCAN_LANE_NETLIST)|' tests/xprop/gates.f > $(REV2_XPROP_DIR)/layout.f
+	  -e 's|^build/bdu_lane/synth/bdu_lane.v$$|$(SCAN_LANE_NETLIST)|' \
+	  -e 's|^tests/|$(REV2_DIR)/src/tests/|' tests/xprop/gates.f > $(REV2_XPROP_DIR)/layout.f
 	grep -qx "$(SCAN_TOP_NETLIST)" $(REV2_XPROP_DIR)/layout.f
 	$(call run_xprop,$(REV2_XPROP_DIR)/layout.f,$(REV2_XPROP_DIR)/layout)
 
