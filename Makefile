@@ -161,8 +161,10 @@ SIGNOFF_CHECKS = check-spares-lane check-spares-top check-spares-rev2 equiv-rev2
   xprop xprop-rev2 xprop-rev2-layout flat-timing-top clock-check-top check-currents antenna-top handoff
 
 # SIGNOFF_FLAGS passes --record after a change that moves the figures, or
-# --release for the release bars.
+# --release for the release bars. REV2_SIGNOFF_FLAGS does the same for
+# revision 2 alone.
 SIGNOFF_FLAGS ?=
+REV2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The hand-off's timing views run three at a time, four threads each.
 SIGNOFF_JOBS ?= 3
 
@@ -173,7 +175,7 @@ signoff:
 	$(MAKE) --no-print-directory synth-top gds-top || status=1; \
 	signoff run signoff/bdu_top.toml $(SIGNOFF_FLAGS) --out $(RELEASE_TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory gds-rev2 synth-rev2 || status=1; \
-	signoff run signoff/bdu_top_rev2.toml $(SIGNOFF_FLAGS) --out $(REV2_SIGNOFF) || status=1; \
+	signoff run signoff/bdu_top_rev2.toml $(REV2_SIGNOFF_FLAGS) --out $(REV2_SIGNOFF) || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
