@@ -735,6 +735,10 @@ its cells are few and spread over a spine of 0.415 mm2 and two channels of
 1,173 um each, so the 150 um reach sets the count. Groups in the channels
 stand in the repeater rows beside the ingress and egress wires.
 
+The first change through the spares, revision 2 of the top, used 12 gates
+in three groups of the spine and no flop (run record "ECO 1, revision 2 of
+the top").
+
 Spare names start with ``spare_``. The floorplan checks count them apart
 from the scan flops, and ``check-spares-lane`` and ``check-spares-top`` read
 each final layout and fail if a group lacks its flop, a spare is unplaced, a

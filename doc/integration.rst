@@ -8,11 +8,49 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-Every figure names the run that gave it, by its name in the run table.
-Unless another run is named, a figure comes from the release run
-``release-1.0`` (run record "Release run of 1.0"), in which ``make release``
-rebuilt both levels, signed them off and built the hand-off, budgets and
-scan description included.
+The hand-off is release 1.1, revision 2 of the top (Glaslyn-BDU plan,
+section "Revisions"). It was laid into the released 1.0 top as a metal-only
+change in spare cells, so the cells, their places, the clock tree, the pins
+and the outline are those of 1.0, and only metal and via wiring changed
+(run record "ECO 1, revision 2 of the top"). The abstract differs from that
+of 1.0 only in the antenna figures of ``in_data[86]``.
+
+Every figure names the run that gave it, by its name in the run table. The
+figures of the revision 2 table below come from the run ``release-1.1``
+(run record "Release run of 1.1"). Unless another run is named, every other
+figure comes from the release run ``release-1.0`` (run record "Release run
+of 1.0"), in which ``make release`` rebuilt both levels, signed them off and
+built the hand-off, budgets and scan description included. Those figures
+are of the 1.0 top, and the revision 2 table shows how far the change moved
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure in ``release-1.1``
+     - 1.0 top
+     - Revision 2
+   * - sign-off setup and hold slack of the top, func
+     - +1.069 ns, +0.112 ns
+     - +1.069 ns, +0.112 ns
+   * - sign-off setup slack of the top, shift, slow corner
+     - +4.645 ns
+     - +4.217 ns
+   * - flat timing, func, setup slow and hold fast
+     - +0.633 ns, +0.082 ns (``release-1.0``)
+     - +0.633 ns, +0.082 ns
+   * - flat timing, shift, setup slow and hold fast
+     - +4.047 ns, +0.099 ns (``release-1.0``)
+     - +4.047 ns, +0.098 ns
+   * - clock insertion and skew over both levels
+     - 2.427 ns, 0.228/0.097 ns (``release-1.0``)
+     - 2.427 ns, 0.228/0.097 ns
+   * - static IR drop, lane and top
+     - 0.065% + 0.233%
+     - 0.065% + 0.233%
+   * - power on the workload, typical corner
+     - 258.37 mW
+     - 258.37 mW
 
 Hand-off
 --------
@@ -21,7 +59,7 @@ Hand-off
 level into ``build/handoff/`` with a SHA-256 manifest. ``make
 handoff-budgets`` and ``make scan-description`` write the budgets and the
 scan description into ``build/handoff_extra/``, and the abstract and timing
-views of the whole block are written into ``build/bdu_top/views/``. ``make
+views of the whole block are written into ``build/rev2/views/``. ``make
 handoff`` builds all of these first and collects them, and its manifest
 names the commit and whether the checkout was clean.
 

@@ -51,3 +51,8 @@ lane-extra-drc,2026-12-22,lane,drc,23776,,,,,,0,signoff --only drc with the kit'
 content-dates,2026-12-22,both,make,,,,,,,,fresh clone of ceb7f68 beside the build folder rebuilt nothing; a comment added to the top's functional SDC reran top synthesis and every top stage and no lane stage (make -n)
 release-1.0,2026-12-22,both,signoff,,,0.633,0.000,0.082,0,0,make release in a fresh clone of edf8f1d with an empty build folder and HOME; 24 min 27 s; SIGNOFF PASS lane 30 passed and top 31 passed at the release bars; every own check passed; figures equal lane-frozen-outline and top-frozen-outline; runs/release.rst
 ci-release,2026-12-22,both,ci,,,,,,,,.ci/run in fresh clones with an empty HOME: ci 18 passed and 0 failed on f3e0640 (4 min 33 s) and again on 746f661
+rebuild-1.0,2026-12-22,both,signoff,,,0.633,0.000,0.082,0,0,make signoff in the working build folder from empty: SIGNOFF PASS lane 30 passed and top 31 passed with the release figures; the own checks after them failed because the Makefile was changed during the run to read revision 2 paths not yet built
+eco1,2026-12-22,top,eco,3792,69882,1.069,0.000,0.112,,0,metal-only ECO of revision 2 on the released top: 12 spare gates in 3 groups; 0 cells added removed moved or resized; 28 nets rerouted by the script and 31 by the frozen check; equivalent to the patched RTL and not to the 1.0 RTL; runs/eco1.rst
+rev2-trial,2026-12-22,top,signoff,,,1.069,0.000,0.112,,,whole sign-off of revision 2 in the working build folder: lvs failed inside/bdu_lane because the lane GDS had been streamed again after its sign-off; stopped by hand during drc to free memory for release-1.1; runs/eco1.rst
+release-1.1-stopped,2026-12-22,both,signoff,,,0.633,0.000,0.082,,,first attempt at release-1.1 in a fresh clone of 303addc; stopped without a message after SIGNOFF PASS bdu_lane; runs/release_1_1.rst
+ci-1.1,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 303addc with an empty HOME: ci 23 passed and 0 failed in 18 min 16 s

@@ -11,15 +11,57 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
+## Release 1.1
+
+Release 1.1 is revision 2 of the top (doc/plan.rst, "Revisions"). A
+result's range flag is also set when its water or bone length is negative,
+`RANGE_FLAGGED` counts such results, and `ID` reads 0x42445502. Latency,
+order and every other register are those of 1.0. The change is a metal-only
+ECO on the released 1.0 routed top. Twelve spare gates in three of the
+top's 31 spare groups carry it, no cell was added, removed, moved or
+resized, and only the metal and via layers changed. The lanes do not
+change, and their 1.0 sign-off stands. The 1.0 sources and scripts are kept
+as they were released, and the RTL and test changes stand as patches in
+`eco/` that make applies to a copy in the build folder (eco/README.rst). The
+change and its figures are recorded in runs/eco1.rst and
+runs/eco1_function.rst.
+
+<img src="doc/top_eco1.png" width="240" alt="The spine of the top with the nets that the ECO rerouted and the spare cells it used">
+
+In the run `release-1.1` (runs/release_1_1.rst), `make signoff` in a fresh clone
+of commit 303addc with an empty build folder, recording the first figures
+of revision 2 (`REV2_SIGNOFF_FLAGS=--record`), gave `SIGNOFF PASS` for the
+1.0 lane (30 passed), the 1.0 top (31 passed) and revision 2 (31 passed,
+with its frozen check). Every check of ours passed on the ECO layout. The
+revision 2 column comes from that run and the 1.0 column from `release-1.0`.
+
+| Target | Limit | 1.0 | Revision 2 | Source |
+|---|---|---|---|---|
+| Metal-only change | no cell added, removed or moved, base layers kept | | 0 added, 0 removed, 0 moved, 0 resized; 31 nets rerouted | sign-off's frozen check |
+| Main clock `clk`, setup | 8.0 ns, 0.24 ns uncertainty | +1.069 ns top, +0.633 ns flat | +1.069 ns top, +0.633 ns flat | top sign-off, `make flat-timing-top` |
+| Main clock, hold | 0.05 ns uncertainty | +0.112 ns top, +0.082 ns flat | +0.112 ns top, +0.082 ns flat | the same |
+| Scan shift mode | 40 ns | setup +4.047 ns, hold +0.099 ns flat | setup +4.047 ns, hold +0.098 ns flat; the top's own shift setup went from +4.645 to +4.217 ns through the new gates | `make flat-timing-top` |
+| Insertion and skew | 5.1 ns, 0.7 ns | 2.427 ns, 0.228/0.097 ns | 2.427 ns, 0.228/0.097 ns | `make clock-check-top` |
+| Static IR drop | 3% | 0.298% | 0.065% + 0.233% = 0.298% | `make check-currents` |
+| Power, typical corner | | 258.37 mW | 258.37 mW | top sign-off |
+| Spare cells | | 217 gates and flops in 31 groups | 12 used in 3 groups, 205 left, every spare flop among them | `make check-spares-rev2` |
+
+`make handoff` now builds the views of release 1.1 from the ECO layout. Its
+abstract differs from that of 1.0 only in the antenna figures of one input
+pin (`in_data[86]`), whose wire the router changed while it rerouted the
+ECO's nets.
+
 ## Release 1.0
 
-The design was released as 1.0 at commit 746f661. Both levels pass the whole
+Release 1.0 is commit 746f661. Its figures stand for the lanes and for the
+1.0 top, which `make signoff` still rebuilds and signs off. Both levels pass the whole
 sign-off at the release bars (`SIGNOFF PASS` from `signoff run --release`),
 and every check of ours passes, in the release run recorded in
 runs/release.rst. The figures below come from that run, which rebuilt both
 levels from RTL to GDS in a fresh clone with an empty build folder.
 The release run is of commit edf8f1d: a fresh clone with an empty build
-folder and an empty HOME, 24 min 27 s, exit 0 (run `release-1.0`). Later
+folder and an empty HOME, 24 min 27 s on the machine that ran it, exit 0
+(run `release-1.0`). Later
 commits change only documentation and run records.
 
 Timing figures are at the slow corner (1.08 V, 125 C) for setup and the fast
@@ -80,12 +122,12 @@ Open:
   showed.
 - Five control mutants at the top survive because no legal input reaches
   them (runs/mutants.rst); the check passes at 15 of 20.
-- No metal-only change has yet been laid in through a spare group.
 - The release bars leave the kit's extra DRC rules out of the lane, which
   has over 10,000 cells. They passed on the same lane GDS in a run of their
   own (`lane-extra-drc`), not in the release run.
 - Each spare flop has its clock pin tied low, so a change that uses one
-  must also bring it a clock wire from the nearest clock net.
+  must also bring it a clock wire from the nearest clock net. The ECO of
+  release 1.1 used no spare flop, so that wire is still untried.
 - The unit's timing views hold no derate and no clock uncertainty; the chip
   must derate their checks or keep that margin (doc/integration.rst).
 
@@ -105,6 +147,7 @@ metal ratio up to 220 against the limit of 200 (runs/antenna_top.rst).
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, tables and accuracy report |
 | `tests/` | lane unit bench, four-state and scan shift benches, vectors in `tests/cases/` |
+| `eco/` | patches of revision 2 to the RTL, model, testbench and vectors |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and check scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -122,9 +165,14 @@ command counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, four-state check, both levels through routing and the ECO stage, floorplan, route and spare checks, early sign-off and equivalence |
+| `make ci` | the test command: testbench of 1.0 and revision 2, four-state checks, both levels through routing and the ECO stage, the ECO of revision 2, floorplan, route and spare checks, early sign-off and equivalence |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks on both levels, and the model's self-check |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each and then every check of ours, and builds the hand-off |
+| `make test-rev2` | the same checks on revision 2 |
+| `make signoff` | rebuilds both levels to GDS and lays revision 2 into the 1.0 top, runs the whole sign-off of the lane, the 1.0 top and revision 2, then every check of ours on revision 2, and builds the hand-off of release 1.1 |
+| `make rev2-sources` | copies the 1.0 RTL, testbench, model and tests into `build/rev2/src` and applies the patches of `eco/` |
+| `make eco1` | the metal-only ECO of revision 2 on the released routed top, into `build/rev2/pnr/` |
+| `make equiv-rev2-layout`, `make check-spares-rev2` | the ECO netlist against the patched RTL, and the spare groups with the cells it used |
+| `make xprop-rev2`, `make xprop-rev2-layout` | four-state check of revision 2 on its RTL and on the ECO netlist |
 | `make release` | the same, with sign-off held to the release bars |
 | `make eco-lane`, `make eco-top` | the ECO stage on the routed database; `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN` override its margins |
 | `make check-spares-lane`, `make check-spares-top` | spare groups tied off, placed and within reach on each final layout |
