@@ -68,5 +68,7 @@ Not run
   was not run for 1.1.
 - The stricter antenna deck and every other check of ours ran on revision 2
   only. Their 1.0 figures are those of ``release-1.0``.
-- No plain ``make signoff`` ran after revision 2's rows were committed, so
-  its record check has not yet compared a run with them.
+- No whole ``make signoff`` ran after revision 2's rows were committed.
+  A plain ``signoff run signoff/bdu_top_rev2.toml`` on the same build
+  folder at commit 69eea32 (run ``rev2-record``) gave
+  ``SIGNOFF PASS bdu_top_rev2: 32 passed``, its record check included.

@@ -56,3 +56,6 @@ eco1,2026-12-22,top,eco,3792,69882,1.069,0.000,0.112,,0,metal-only ECO of revisi
 rev2-trial,2026-12-22,top,signoff,,,1.069,0.000,0.112,,,whole sign-off of revision 2 in the working build folder: lvs failed inside/bdu_lane because the lane GDS had been streamed again after its sign-off; stopped by hand during drc to free memory for release-1.1; runs/eco1.rst
 release-1.1-stopped,2026-12-22,both,signoff,,,0.633,0.000,0.082,,,first attempt at release-1.1 in a fresh clone of 303addc; stopped without a message after SIGNOFF PASS bdu_lane; runs/release_1_1.rst
 ci-1.1,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 303addc with an empty HOME: ci 23 passed and 0 failed in 18 min 16 s
+release-1.1,2026-12-22,both,signoff,,,0.633,0.000,0.082,0,0,make signoff REV2_SIGNOFF_FLAGS=--record in a fresh clone of 303addc with an empty build folder; 79 min 31 s; SIGNOFF PASS lane 30 and 1.0 top 31 and revision 2 31 passed; every own check passed on the ECO layout; runs/release_1_1.rst
+rev2-record,2026-12-22,top,signoff,,,1.069,0.000,0.112,,0,signoff run of revision 2 at 69eea32 on the release-1.1 build folder without --record: SIGNOFF PASS 32 passed with the record check
+ci-1.1b,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 69eea32 with an empty HOME: ci 23 passed and 0 failed in 14 min 25 s
