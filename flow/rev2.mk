@@ -36,7 +36,6 @@ equiv-rev2: $(REV2_NETLIST)
 $(REV2_PNR_DIR)/8_release.odb: $(TOP_PNR_DIR)/final.def
 	mkdir -p $(REV2_PNR_DIR)
 	cp $(TOP_PNR_DIR)/final.odb $@
-	cp $(TOP_PNR_DIR)/final.def $(REV2_PNR_DIR)/8_release.def
 
 $(REV2_PNR_DIR)/9_eco1.odb: flow/top/eco1.tcl flow/top/eco1_query.tcl flow/eco_common.tcl $(TOP_STAGE_SCRIPTS) \
     $(REV2_PNR_DIR)/8_release.odb
@@ -48,7 +47,6 @@ $(REV2_PNR_DIR)/9_eco1.odb: flow/top/eco1.tcl flow/top/eco1_query.tcl flow/eco_c
 $(REV2_PNR_DIR)/final.def: $(REV2_PNR_DIR)/9_eco1.odb
 	cp $(REV2_PNR_DIR)/9_eco1.odb $(REV2_PNR_DIR)/final.odb
 	cp $(REV2_PNR_DIR)/9_eco1.v $(REV2_PNR_DIR)/final.v
-	cp $(REV2_PNR_DIR)/9_eco1.spef $(REV2_PNR_DIR)/final.spef
 	cp $(REV2_PNR_DIR)/9_eco1.def $@
 
 $(REV2_PNR_DIR)/final.gds: $(REV2_PNR_DIR)/final.def flow/top/gds.py $(LANE_GDS) $(LANE_LEF)

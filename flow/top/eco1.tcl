@@ -59,29 +59,19 @@ set merge [take_spare $group sg13g2_nand2_2]
 set signs_net [new_net eco1_range0_signs_n]
 set flag_n_net [new_net eco1_range0_flag_n]
 set merged_net [new_net eco1_range0_flag]
-connect_pin $signs A [dict get $nexts 0 water]
-connect_pin $signs B [dict get $nexts 0 bone]
-connect_pin $signs Y $signs_net
-connect_pin $invert A [dict get $nexts 0 flag]
-connect_pin $invert Y $flag_n_net
-connect_pin $merge A $signs_net
-connect_pin $merge B $flag_n_net
-connect_pin $merge Y $merged_net
-connect_pin [lindex $flags 0] D $merged_net
+connect_pins $signs A [dict get $nexts 0 water] B [dict get $nexts 0 bone] Y $signs_net
+connect_pins $invert A [dict get $nexts 0 flag] Y $flag_n_net
+connect_pins $merge A $signs_net B $flag_n_net Y $merged_net
+connect_pins [lindex $flags 0] D $merged_net
 
 set signs [take_spare $group sg13g2_a21o_2]
 set merge [take_spare $group sg13g2_mux2_2]
 set signs_net [new_net eco1_range1_signs]
 set merged_net [new_net eco1_range1_flag]
-connect_pin $signs A1 [dict get $nexts 1 water]
-connect_pin $signs A2 [dict get $nexts 1 water]
-connect_pin $signs B1 [dict get $nexts 1 bone]
-connect_pin $signs X $signs_net
-connect_pin $merge S [dict get $nexts 1 flag]
-connect_pin $merge A0 $signs_net
-connect_pin $merge A1 [dict get $nexts 1 flag]
-connect_pin $merge X $merged_net
-connect_pin [lindex $flags 1] D $merged_net
+connect_pins $signs A1 [dict get $nexts 1 water] A2 [dict get $nexts 1 water] \
+  B1 [dict get $nexts 1 bone] X $signs_net
+connect_pins $merge S [dict get $nexts 1 flag] A0 $signs_net A1 [dict get $nexts 1 flag] X $merged_net
+connect_pins [lindex $flags 1] D $merged_net
 
 # REVISION ID
 # The response register loads the ID when it takes a register read at index
@@ -123,35 +113,23 @@ set id_load_net [new_net eco1_id_load_n]
 set bit0_net [new_net eco1_id_bit0]
 set bit1_n_net [new_net eco1_id_bit1_n]
 set bit1_net [new_net eco1_id_bit1]
-connect_pin $low_index A [lindex $address 0]
-connect_pin $low_index B [lindex $address 1]
-connect_pin $low_index Y $low_index_net
-connect_pin $high_index A [lindex $address 2]
-connect_pin $high_index Y $high_index_net
-connect_pin $select A1 $load
-connect_pin $select A2 $low_index_net
-connect_pin $select X $select_net
-connect_pin $id_load A $select_net
-connect_pin $id_load B $high_index_net
-connect_pin $id_load Y $id_load_net
+connect_pins $low_index A [lindex $address 0] B [lindex $address 1] Y $low_index_net
+connect_pins $high_index A [lindex $address 2] Y $high_index_net
+connect_pins $select A1 $load A2 $low_index_net X $select_net
+connect_pins $id_load A $select_net B $high_index_net Y $id_load_net
 
 # Bit 0 is cleared while the ID loads. The mux passes the next state while
 # the select is high and the group's tie low otherwise.
-connect_pin $clear S $id_load_net
-connect_pin $clear A1 $bit0_next
-connect_pin $clear X $bit0_net
-connect_pin $bit0 D $bit0_net
-connect_pin $bit1_invert A $bit1_next
-connect_pin $bit1_invert Y $bit1_n_net
+connect_pins $clear S $id_load_net A1 $bit0_next X $bit0_net
+connect_pins $bit0 D $bit0_net
+connect_pins $bit1_invert A $bit1_next Y $bit1_n_net
 
 # Bit 1 is set while the ID loads, by a NAND2 of the next group.
 set group [nearest_spare_group $x1 $y1]
 lappend spare_places "ID bit 1" $group [$bit1 getName]
 set set_bit [take_spare $group sg13g2_nand2_2]
-connect_pin $set_bit A $bit1_n_net
-connect_pin $set_bit B $id_load_net
-connect_pin $set_bit Y $bit1_net
-connect_pin $bit1 D $bit1_net
+connect_pins $set_bit A $bit1_n_net B $id_load_net Y $bit1_net
+connect_pins $bit1 D $bit1_net
 
 # REROUTE
 # Only the nets whose pins changed lose their wires. Cells, fill and every

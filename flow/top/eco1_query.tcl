@@ -220,15 +220,18 @@ proc take_spare {group master} {
   utl::error FLW 95 "spare group $group has no free $master"
 }
 
-# Moves a pin from its present net, a spare tie or a signal, to another net.
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    $old setDoNotTouch 0
-    $iterm disconnect
+# Moves each named pin of a cell from its present net, a spare tie or a
+# signal, to the net given after it.
+proc connect_pins {inst args} {
+  foreach {pin net} $args {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      $iterm disconnect
+    }
+    $iterm connect $net
   }
-  $iterm connect $net
 }
 
 proc new_net {name} {
