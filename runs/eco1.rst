@@ -185,6 +185,10 @@ the new GDS carries a new date stamp, so it no longer matched the GDS of the
 lane's sign-off run. The release run builds both in order from an empty
 folder and does not meet this.
 
+After the release run the script's pin connections were gathered into one
+call for each cell. On the same released database the rewritten script gave
+a DEF and a netlist equal byte for byte to those of ``release-1.1``.
+
 Left unchecked
 --------------
 

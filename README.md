@@ -110,6 +110,10 @@ cell groups at both levels; the stricter antenna run on the top's GDS as a
 step of `make signoff`; the true figure of the top's worst Metal1 current;
 rebuilds by content; the hand-off views of the unit.
 
+Closed for 1.1: revision 2 of the top as a metal-only change through the
+spare cells, signed off with its frozen check against the 1.0 top, with every
+check of ours on its layout and its equivalence with the patched RTL in CI.
+
 Open:
 
 - Metal density was not checked (sign-off prints "density was not checked"),
