@@ -59,3 +59,4 @@ ci-1.1,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 303addc with an emp
 release-1.1,2026-12-22,both,signoff,,,0.633,0.000,0.082,0,0,make signoff REV2_SIGNOFF_FLAGS=--record in a fresh clone of 303addc with an empty build folder; 79 min 31 s; SIGNOFF PASS lane 30 and 1.0 top 31 and revision 2 31 passed; every own check passed on the ECO layout; runs/release_1_1.rst
 rev2-record,2026-12-22,top,signoff,,,1.069,0.000,0.112,,0,signoff run of revision 2 at 69eea32 on the release-1.1 build folder without --record: SIGNOFF PASS 32 passed with the record check
 ci-1.1b,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 69eea32 with an empty HOME: ci 23 passed and 0 failed in 14 min 25 s
+ci-1.1c,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 0a70511 (ECO script with one connection call per cell) with an empty HOME: ci 23 passed and 0 failed in 10 min 43 s
