@@ -24,28 +24,12 @@ TOP_NETLIST  := $(TOP_SYNTH)/bdu_top.v
 TOP_RTL      := $(call design_files,designs/bdu_top.json)
 TOP_SDCS     := constraints/bdu_top_func.sdc constraints/bdu_top_interfaces.sdc
 
-# RELEASE 1.1
-# The top's own checks and its hand-off views read revision 2, the metal-only
-# change on the released 1.0 top (flow/rev2.mk). The 1.0 top keeps a sign-off
-# run of its own.
-RELEASE_TOP_SIGNOFF := build/signoff/bdu_top
-TOP_SIGNOFF   ?= build/signoff/bdu_top_rev2
-VIEW_PNR_DIR  ?= build/rev2/pnr
-TOP_VIEWS_DIR ?= build/rev2/views
-TOP_GDS       ?= build/rev2/pnr/final.gds
-FLAT_DIR      ?= build/rev2/flat
-SCAN_DIR      ?= build/rev2/scan
-SCAN_TOP_DB   ?= build/rev2/pnr/final.odb
-ANTENNA_DIR   ?= build/rev2/antenna
-
 # The lane is a black box at the top, timed by its own views once the layout has written them.
 LANE_LEF      ?= $(LANE_DIR)/pnr/bdu_lane.lef
 LANE_LIB_SLOW ?= $(LANE_DIR)/pnr/bdu_lane_slow.lib
 
 -include flow/lane.mk
 -include flow/top.mk
--include flow/rev2_sources.mk
--include flow/rev2.mk
 -include tools/checks.mk
 -include tools/scan.mk
 -include flow/handoff.mk
@@ -92,9 +76,6 @@ test-lane:
 test-top:
 	signoff run signoff/bdu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_test/bdu_top
 
-test-rev2: $(REV2_SOURCES)
-	signoff run signoff/bdu_top_rev2.toml --only lock,design,bench,coverage,mutants --out build/signoff_test/bdu_top_rev2
-
 test-model:
 	python3 model/selftest.py
 
@@ -139,10 +120,10 @@ check-spares-top: $(TOP_DIR)/pnr/final.def
 # CONTINUOUS INTEGRATION
 # Each step is its own make call, so that the top is synthesized after the lane's views
 # exist, and every step runs even when an earlier one fails.
-CI_STEPS = test test-rev2 xprop xprop-rev2 \
+CI_STEPS = test xprop \
   place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane check-spares-lane \
   equiv-lane-layout synth-top place-top check-floorplan-top early-top-layout final-top check-route-top \
-  check-spares-top equiv-top-layout eco1 check-spares-rev2 equiv-rev2-layout
+  check-spares-top equiv-top-layout
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -154,17 +135,13 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the whole sign-off of each, revision 2 of the top on the
-# released 1.0 top, and the project's own checks, which read revision 2.
+# Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
-SIGNOFF_CHECKS = check-spares-lane check-spares-top check-spares-rev2 equiv-rev2-layout scan-shift \
-  xprop xprop-rev2 xprop-rev2-layout flat-timing-top clock-check-top check-currents antenna-top handoff
+SIGNOFF_CHECKS = check-spares-lane check-spares-top scan-shift xprop flat-timing-top clock-check-top check-currents antenna-top handoff
 
 # SIGNOFF_FLAGS passes --record after a change that moves the figures, or
-# --release for the release bars. REV2_SIGNOFF_FLAGS does the same for
-# revision 2 alone.
+# --release for the release bars.
 SIGNOFF_FLAGS ?=
-REV2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The hand-off's timing views run three at a time, four threads each.
 SIGNOFF_JOBS ?= 3
 
@@ -173,9 +150,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-lane abstract-lane || status=1; \
 	signoff run signoff/bdu_lane.toml $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory synth-top gds-top || status=1; \
-	signoff run signoff/bdu_top.toml $(SIGNOFF_FLAGS) --out $(RELEASE_TOP_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory gds-rev2 synth-rev2 || status=1; \
-	signoff run signoff/bdu_top_rev2.toml $(REV2_SIGNOFF_FLAGS) --out $(REV2_SIGNOFF) || status=1; \
+	signoff run signoff/bdu_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
@@ -193,4 +168,4 @@ early-lane: $(LANE_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/bdu_top.toml --early $(TOP_NETLIST) --out build/signoff_early/bdu_top
 
-.PHONY: test-rev2 release check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top
+.PHONY: release check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top

@@ -42,8 +42,8 @@ def run_model(bins, itab, nodes):
         ray = bdu_model.make_ray(b0, b1, b2)
         trace, _, range_flag = bdu_model.lane_trace(ray, itab, nodes, stages=2)
         estimates[ray_number] = trace
-        _, _, _, flags[ray_number, 0] = bdu_model.unpack_result(bdu_model.lane_result(ray, itab, nodes, 1))
-        flags[ray_number, 1] = range_flag
+        _, _, _, flags[ray_number, 0] = bdu_model.unpack_result(bdu_model.unit_result(ray, itab, nodes, 1))
+        flags[ray_number, 1] = range_flag or min(trace[-1]) < 0
     return estimates, flags
 
 

@@ -194,3 +194,15 @@ def lane_result(ray, itab, jacobian, stages=2):
     trace, input_flag, range_flag = lane_trace(ray, itab, jacobian, stages)
     water, bone = trace[-1]
     return pack_result(water, bone, input_flag, range_flag)
+
+
+# UNIT RESULT
+
+def egress_result(result):
+    """The lane's result as it leaves the unit, where a negative length also sets the range flag."""
+    water, bone, input_flag, range_flag = unpack_result(result)
+    return pack_result(water, bone, input_flag, range_flag or water < 0 or bone < 0)
+
+
+def unit_result(ray, itab, jacobian, stages=2):
+    return egress_result(lane_result(ray, itab, jacobian, stages))

@@ -6,11 +6,13 @@ import sys
 import tempfile
 
 import bdu_model as bdu
+import gen_cases
 import tables
 
 MODEL = pathlib.Path(__file__).resolve().parent
 CASES = MODEL.parent / "tests" / "cases"
 CHECKS = []
+SIGN_GROUP = range(122, 134)
 
 
 def check(function):
@@ -194,6 +196,27 @@ def input_and_range_flags():
     expect(bdu.lane_result(clamped, itab, nodes, 1) >> 32, 2, "range flag from a clamp, 1 stage")
 
 
+@check
+def range_flag_on_negative_lengths():
+    lengths = {(-1, 5): 1, (5, -1): 1, (-1, -1): 1, (-32768, 32767): 1, (0, 0): 0, (32767, 0): 0, (0, 1): 0}
+    for (water, bone), negative in lengths.items():
+        for input_flag in (0, 1):
+            for range_flag in (0, 1):
+                result = bdu.egress_result(bdu.pack_result(water, bone, input_flag, range_flag))
+                expect(bdu.unpack_result(result), (water, bone, input_flag, range_flag | negative),
+                       f"water {water} bone {bone} flags {input_flag}{range_flag}")
+
+
+@check
+def unit_result_adds_the_signs():
+    itab = ramp_itab()
+    nodes = uniform_jacobian((100, 100, 100), (1024, 0, 0), (1, 0, 0))
+    ray = bdu.make_ray(97, 100, 100)
+    # Node (0, 0) gives water -3 and bone -1, with no clamp and no saturation.
+    expect(bdu.lane_result(ray, itab, nodes, 1), bdu.pack_result(-3, -1, False, False), "lane result")
+    expect(bdu.unit_result(ray, itab, nodes, 1), bdu.pack_result(-3, -1, False, True), "unit result")
+
+
 # TABLE WORDS
 
 @check
@@ -254,8 +277,20 @@ def cases_match_model():
         expect((len(itab), len(words), len(rays)), (2048, 1024, 256), f"tile {tile} sizes")
         for stages in (1, 2):
             results = load_hex(CASES / f"tile{tile}_results_s{stages}.hex")
-            computed = [bdu.lane_result(ray, itab, words, stages) for ray in rays]
+            computed = [bdu.unit_result(ray, itab, words, stages) for ray in rays]
             expect(computed == results, True, f"tile {tile}, {stages} stages")
+
+
+@check
+def sign_group_classes():
+    for tile in range(4):
+        itab = load_hex(CASES / f"tile{tile}_itab.hex")
+        words = load_hex(CASES / f"tile{tile}_jac.hex")
+        rays = load_hex(CASES / f"tile{tile}_rays.hex")
+        for stages in (1, 2):
+            classes = [gen_cases.sign_class(rays[number], itab, words, stages) for number in SIGN_GROUP]
+            wanted = [key for key in gen_cases.SIGN_CLASSES for _ in range(2)]
+            expect(classes, wanted, f"tile {tile}, {stages} stages")
 
 
 def main():

@@ -32,7 +32,7 @@ module bdu_registers
   input  logic [3:0][31:0]  table_rdata
 );
 
-  localparam logic [31:0] UNIT_ID = 32'h4244_5501;
+  localparam logic [31:0] UNIT_ID = 32'h4244_5502;
 
   typedef enum logic [1:0] {
     MAIN_IDLE,

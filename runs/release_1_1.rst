@@ -57,8 +57,15 @@ Verdicts
 (exit 0, tools/log_excerpts.rst).
 
 The hand-off's manifest names commit 303addc with one modified path,
-runs/signoff.csv, which the record run had just written. Later commits
-change only documentation, run records, the tools' log excerpts and
+runs/signoff.csv, which the record run had just written. Of the later
+commits, 644cbbd also changed the ECO's scripts (``flow/top/eco1.tcl``,
+``flow/top/eco1_query.tcl`` and ``flow/rev2.mk``). It gathered each spare
+cell's pin connections into one call and stopped writing two copies that
+nothing read (the release DEF and the ECO's SPEF). Its output was compared
+by running the rewritten script once on the released routed database of
+this run, which gave a DEF and a netlist equal byte for byte to those above.
+No whole ``make signoff`` ran on 644cbbd. The other later commits change
+only documentation, run records, the tools' log excerpts and
 runs/signoff.csv.
 
 Not run

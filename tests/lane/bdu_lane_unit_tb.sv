@@ -447,6 +447,7 @@ module bdu_lane_unit_tb;
 
   // TESTS
   string               cases;
+  string               lane_cases;
   logic [31:0]         file_itab [ITAB_WORDS];
   logic [31:0]         file_jac [JAC_WORDS];
   logic [RAY_W-1:0]    file_rays [CASE_RAYS];
@@ -475,18 +476,20 @@ module bdu_lane_unit_tb;
     logic [RAY_W-1:0]    rays [$];
     logic [RESULT_W-1:0] models [$];
 
-    prefix = $sformatf("%s/tile%0d_", cases, tile);
+    // The unit's vectors give tables and rays, and the lane's own results stand beside this bench.
     names = '{"itab.hex", "jac.hex", "rays.hex", $sformatf("results_s%0d.hex", CORRECTION_STAGES)};
     foreach (names[k]) begin
+      prefix = $sformatf("%s/tile%0d_", k == 3 ? lane_cases : cases, tile);
       if (!file_exists({prefix, names[k]})) begin
         fail({"missing ", prefix, names[k]});
         return;
       end
     end
+    prefix = $sformatf("%s/tile%0d_", cases, tile);
     $readmemh({prefix, names[0]}, file_itab);
     $readmemh({prefix, names[1]}, file_jac);
     $readmemh({prefix, names[2]}, file_rays);
-    $readmemh({prefix, names[3]}, file_results);
+    $readmemh($sformatf("%s/tile%0d_%s", lane_cases, tile, names[3]), file_results);
 
     load_tables(file_itab, file_jac);
     check_tables();
@@ -629,6 +632,9 @@ module bdu_lane_unit_tb;
   initial begin
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases";
+    end
+    if (!$value$plusargs("lane_cases=%s", lane_cases)) begin
+      lane_cases = "tests/lane/cases";
     end
     $display("CORRECTION_STAGES %0d, expected latency %0d", CORRECTION_STAGES, EXPECTED_LATENCY);
 

@@ -8,7 +8,7 @@ module bdu_xprop_tb;
   localparam logic [16:0] ADDR_ACCEPTED      = 17'h00010;
   localparam logic [16:0] ADDR_DISCARDED     = 17'h00014;
   localparam logic [16:0] ADDR_INPUT_FLAGGED = 17'h00018;
-  localparam logic [31:0] ID_VALUE           = 32'h42445501;
+  localparam logic [31:0] ID_VALUE           = 32'h42445502;
   localparam logic [31:0] STATUS_IDLE        = 32'h00000001;
 
   localparam realtime CLK_PERIOD   = 8.0;

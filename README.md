@@ -11,6 +11,16 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
+## Sources
+
+Revision 2 is now the source of the design. The patches that release 1.1
+applied to a copy of the 1.0 trees have been applied to `rtl/`, `model/`,
+`tb/` and `tests/` themselves, and make builds revision 2 from RTL at both
+levels. The lane's own result keeps the range flag of revision 1, so the
+lane bench in `tests/lane` reads its expected results from
+`tests/lane/cases`, which the model's generator writes beside the unit's
+vectors.
+
 ## Release 1.1
 
 Release 1.1 is revision 2 of the top (doc/plan.rst, "Revisions"). A
@@ -20,11 +30,12 @@ order and every other register are those of 1.0. The change is a metal-only
 ECO on the released 1.0 routed top. Twelve spare gates in three of the
 top's 31 spare groups carry it, no cell was added, removed, moved or
 resized, and only the metal and via layers changed. The lanes do not
-change, and their 1.0 sign-off stands. The 1.0 sources and scripts are kept
-as they were released, and the RTL and test changes stand as patches in
-`eco/` that make applies to a copy in the build folder (eco/README.rst). The
-change and its figures are recorded in runs/eco1.rst and
-runs/eco1_function.rst.
+change, and their 1.0 sign-off stands. Release 1.1 is commit 303addc, the
+commit that its release run built. It is rebuilt from that commit alone
+(`git checkout 303addc`, then `make signoff`), which keeps the 1.0 sources
+with the RTL and test changes as patches in `eco/`, applied to a copy in
+the build folder, and the ECO script `flow/top/eco1.tcl`. The change and its
+figures are recorded in runs/eco1.rst and runs/eco1_function.rst.
 
 <img src="doc/top_eco1.png" width="240" alt="The spine of the top with the nets that the ECO rerouted and the spare cells it used">
 
@@ -151,7 +162,6 @@ metal ratio up to 220 against the limit of 200 (runs/antenna_top.rst).
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, tables and accuracy report |
 | `tests/` | lane unit bench, four-state and scan shift benches, vectors in `tests/cases/` |
-| `eco/` | patches of revision 2 to the RTL, model, testbench and vectors |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and check scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -169,14 +179,9 @@ command counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench of 1.0 and revision 2, four-state checks, both levels through routing and the ECO stage, the ECO of revision 2, floorplan, route and spare checks, early sign-off and equivalence |
+| `make ci` | the test command: testbench, four-state checks, both levels through routing and the ECO stage, floorplan, route and spare checks, early sign-off and equivalence |
 | `make test` | sign-off's lock, design, bench, coverage and mutant checks on both levels, and the model's self-check |
-| `make test-rev2` | the same checks on revision 2 |
-| `make signoff` | rebuilds both levels to GDS and lays revision 2 into the 1.0 top, runs the whole sign-off of the lane, the 1.0 top and revision 2, then every check of ours on revision 2, and builds the hand-off of release 1.1 |
-| `make rev2-sources` | copies the 1.0 RTL, testbench, model and tests into `build/rev2/src` and applies the patches of `eco/` |
-| `make eco1` | the metal-only ECO of revision 2 on the released routed top, into `build/rev2/pnr/` |
-| `make equiv-rev2-layout`, `make check-spares-rev2` | the ECO netlist against the patched RTL, and the spare groups with the cells it used |
-| `make xprop-rev2`, `make xprop-rev2-layout` | four-state check of revision 2 on its RTL and on the ECO netlist |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of the lane and the top, then every check of ours, and builds the hand-off |
 | `make release` | the same, with sign-off held to the release bars |
 | `make eco-lane`, `make eco-top` | the ECO stage on the routed database; `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN` override its margins |
 | `make check-spares-lane`, `make check-spares-top` | spare groups tied off, placed and within reach on each final layout |
