@@ -23,4 +23,15 @@ xprop:
 xprop-gates: synth-lane synth-top
 	$(call run_xprop,tests/xprop/gates.f,$(XPROP_DIR)/gates)
 
-.PHONY: xprop xprop-gates
+# LANE UNIT BENCH
+LANE_UNIT_DIR ?= build/lane_unit
+
+test-lane-unit:
+	@mkdir -p $(LANE_UNIT_DIR)
+	TMPDIR=/tmp timeout 300 $(SIM) sim -f tests/lane/files.f --top bdu_lane_unit_tb --seed 1 \
+	  > $(LANE_UNIT_DIR)/sim.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -5 $(LANE_UNIT_DIR)/sim.log; echo "lane unit bench: simulator exit $$status"; exit 1; fi; \
+	  grep -qx "BENCH PASS" $(LANE_UNIT_DIR)/sim.log || { tail -5 $(LANE_UNIT_DIR)/sim.log; echo "lane unit bench: no BENCH PASS line"; exit 1; }
+	@tail -2 $(LANE_UNIT_DIR)/sim.log
+
+.PHONY: xprop xprop-gates test-lane-unit
