@@ -127,6 +127,15 @@ def tile_rays(built, index):
     return rays
 
 
+# JACOBIAN READS
+
+def jacobian_reads(ray, itab, nodes, stages):
+    """Reads of the Jacobian banks for one ray: a stage at the node of the stage ahead reads nothing."""
+    trace, _, _ = bdu_model.lane_trace(ray, itab, nodes, stages)
+    visited = [(bdu_model.node_index(water), bdu_model.node_index(bone)) for water, bone in trace[:stages]]
+    return 1 + sum(visited[k] != visited[k - 1] for k in range(1, stages))
+
+
 # FILES
 
 def write_hex(path, values, digits):
@@ -164,6 +173,9 @@ def main():
         lane_prefix = args.lane_output / f"tile{index}"
         write_hex(lane_prefix.with_name(f"tile{index}_results_s1.hex"), lane_results[1], 9)
         write_hex(lane_prefix.with_name(f"tile{index}_results_s2.hex"), lane_results[2], 9)
+        for stages in (1, 2):
+            reads = [jacobian_reads(ray, itab, nodes, stages) for ray in rays]
+            write_hex(lane_prefix.with_name(f"tile{index}_reads_s{stages}.hex"), reads, 1)
 
         if not args.quiet:
             second = [bdu_model.unpack_result(value) for value in results[2]]

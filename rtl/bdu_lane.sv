@@ -271,6 +271,7 @@ module bdu_lane
   logic [CORRECTION_STAGES:0]               stage_delayed;
   logic [CORRECTION_STAGES-1:0]             jac_request;
   logic [CORRECTION_STAGES-1:0][JAC_AW-1:0] jac_node;
+  logic [CORRECTION_STAGES:0][JAC_AW-1:0]   stage_node;
 
   assign stage_valid[0]      = estimate_valid;
   assign stage_water[0]      = estimate_water;
@@ -279,9 +280,13 @@ module bdu_lane
   assign stage_input_flag[0] = side8[BINS_W];
   assign stage_range_flag[0] = side8[BINS_W+1];
   assign stage_delayed[0]    = side8[BINS_W+2];
+  assign stage_node[0]       = '0;
 
   for (genvar k = 0; k < CORRECTION_STAGES; k++) begin : g_stage
-    bdu_lane_stage u_stage (
+    bdu_lane_stage #(
+      .FOLLOWS (k > 0),
+      .LEADS   (k < CORRECTION_STAGES - 1)
+    ) u_stage (
       .clk            (clk),
       .lane_rst_n     (lane_rst_n),
       .scan_en        (scan_en),
@@ -292,6 +297,7 @@ module bdu_lane
       .in_input_flag  (stage_input_flag[k]),
       .in_range_flag  (stage_range_flag[k]),
       .in_delayed     (stage_delayed[k]),
+      .in_node        (stage_node[k]),
       .jac_request    (jac_request[k]),
       .jac_node       (jac_node[k]),
       .jac_word       (jac_capture),
@@ -301,7 +307,8 @@ module bdu_lane
       .out_bins       (stage_bins[k+1]),
       .out_input_flag (stage_input_flag[k+1]),
       .out_range_flag (stage_range_flag[k+1]),
-      .out_delayed    (stage_delayed[k+1])
+      .out_delayed    (stage_delayed[k+1]),
+      .out_node       (stage_node[k+1])
     );
   end
 

@@ -1,6 +1,10 @@
 // One Gauss-Newton correction of the thickness estimate at its nearest Jacobian node.
 module bdu_lane_stage
   import bdu_pkg::*;
+#(
+  parameter bit FOLLOWS = 1'b0,                  // a stage runs ahead of this one
+  parameter bit LEADS   = 1'b0                   // a stage follows this one
+)
 (
   input  logic                   clk,
   input  logic                   lane_rst_n,
@@ -14,6 +18,7 @@ module bdu_lane_stage
   input  logic                   in_input_flag,
   input  logic                   in_range_flag,
   input  logic                   in_delayed,
+  input  logic [JAC_AW-1:0]      in_node,        // node of the stage ahead, with in_valid
 
   // JACOBIAN
   output logic                   jac_request,
@@ -27,7 +32,8 @@ module bdu_lane_stage
   output logic [3*BIN_W-1:0]     out_bins,
   output logic                   out_input_flag,
   output logic                   out_range_flag,
-  output logic                   out_delayed
+  output logic                   out_delayed,
+  output logic [JAC_AW-1:0]      out_node
 );
 
   localparam int RESIDUAL_W = BIN_W + 1;
@@ -52,8 +58,16 @@ module bdu_lane_stage
 
   assign node_water  = nearest_node(in_water);
   assign node_bone   = nearest_node(in_bone);
-  assign jac_request = in_valid;
   assign jac_node    = {node_water, node_bone};
+
+  // BYPASS
+  // A stage at the node of the stage ahead would read the same word and return the same
+  // thicknesses and flags, so it reads nothing and passes the ray on. The tables cannot
+  // change while a ray is in the unit.
+  logic bypass;
+
+  assign bypass      = FOLLOWS && jac_node == in_node;
+  assign jac_request = in_valid && !bypass;
 
   // STEP TRACKING
   logic [7:1] step;       // step[k] is high in cycle k after in_valid
@@ -72,14 +86,18 @@ module bdu_lane_stage
   logic [7:0] group_enable;
   logic [7:0] group_clk;
 
-  assign group_enable[0] = in_valid;             // side1
-  assign group_enable[1] = step[2];              // side3
-  assign group_enable[2] = step[3];              // residuals, bone gains
-  assign group_enable[3] = step[3] || step[4];   // gain row
-  assign group_enable[4] = step[4] || step[5];   // products
-  assign group_enable[5] = step[5];              // water result
-  assign group_enable[6] = step[6];              // bone result, side7
-  assign group_enable[7] = step[4];              // side5
+  logic       bypass1;
+  logic       bypass3;
+  logic       bypass5;
+
+  assign group_enable[0] = in_valid;                                   // side1
+  assign group_enable[1] = step[2];                                    // side3
+  assign group_enable[2] = step[3] && !bypass3;                        // residuals, bone gains
+  assign group_enable[3] = (step[3] || step[4]) && !bypass3;           // gain row
+  assign group_enable[4] = (step[4] && !bypass3) || (step[5] && !bypass5);  // products
+  assign group_enable[5] = step[5];                                    // water result
+  assign group_enable[6] = step[6];                                    // bone result, side7
+  assign group_enable[7] = step[4];                                    // side5
 
   for (genvar group = 0; group < 8; group++) begin : g_gate
     bdu_clock_gate u_gate (
@@ -111,6 +129,52 @@ module bdu_lane_stage
 
   always_ff @(posedge group_clk[7]) begin
     side5 <= side3;
+  end
+
+  // BYPASSED THICKNESSES
+  logic [2*THICK_W-1:0] through5;
+
+  if (FOLLOWS) begin : g_through
+    logic [2*THICK_W-1:0] through1;
+    logic [2*THICK_W-1:0] through3;
+
+    always_ff @(posedge group_clk[0]) begin
+      bypass1  <= bypass;
+      through1 <= {in_bone, in_water};
+    end
+
+    always_ff @(posedge group_clk[1]) begin
+      bypass3  <= bypass1;
+      through3 <= through1;
+    end
+
+    always_ff @(posedge group_clk[7]) begin
+      bypass5  <= bypass3;
+      through5 <= through3;
+    end
+  end else begin : g_no_through
+    assign bypass1  = 1'b0;
+    assign bypass3  = 1'b0;
+    assign bypass5  = 1'b0;
+    assign through5 = '0;
+  end
+
+  // NODE TO THE NEXT STAGE
+  if (LEADS) begin : g_node
+    logic [7:0] node5;
+    logic [7:0] node7;
+
+    always_ff @(posedge group_clk[7]) begin
+      node5 <= node3;
+    end
+
+    always_ff @(posedge group_clk[6]) begin
+      node7 <= node5;
+    end
+
+    assign out_node = node7;
+  end else begin : g_no_node
+    assign out_node = '0;
   end
 
   // RESIDUALS AND GAINS, CYCLES 4 AND 5
@@ -187,13 +251,13 @@ module bdu_lane_stage
   logic bone_saturated;
 
   always_ff @(posedge group_clk[5]) begin
-    out_water       <= thickness;
-    water_saturated <= saturated;
+    out_water       <= bypass5 ? through5[THICK_W-1:0] : thickness;
+    water_saturated <= !bypass5 && saturated;
   end
 
   always_ff @(posedge group_clk[6]) begin
-    out_bone       <= thickness;
-    bone_saturated <= saturated;
+    out_bone       <= bypass5 ? through5[2*THICK_W-1:THICK_W] : thickness;
+    bone_saturated <= !bypass5 && saturated;
     side7          <= side5;
   end
 

@@ -452,6 +452,17 @@ module bdu_lane_unit_tb;
   logic [31:0]         file_jac [JAC_WORDS];
   logic [RAY_W-1:0]    file_rays [CASE_RAYS];
   logic [RESULT_W-1:0] file_results [CASE_RAYS];
+  logic [3:0]          file_reads [CASE_RAYS];
+
+  // JACOBIAN READS
+  // A stage at the node of the stage ahead must not read the banks.
+  int                  jacobian_reads = 0;
+
+  always @(posedge clk) begin
+    if (!reset_request) begin
+      jacobian_reads <= jacobian_reads + $countones(dut.jac_request);
+    end
+  end
 
   task automatic reset_lane(input int length);
     reset_request = 1'b1;
@@ -477,7 +488,16 @@ module bdu_lane_unit_tb;
     logic [RESULT_W-1:0] models [$];
 
     // The unit's vectors give tables and rays, and the lane's own results stand beside this bench.
+    string               reads_name;
+    int                  expected_reads;
+    int                  reads_start;
+
     names = '{"itab.hex", "jac.hex", "rays.hex", $sformatf("results_s%0d.hex", CORRECTION_STAGES)};
+    reads_name = $sformatf("%s/tile%0d_reads_s%0d.hex", lane_cases, tile, CORRECTION_STAGES);
+    if (!file_exists(reads_name)) begin
+      fail({"missing ", reads_name});
+      return;
+    end
     foreach (names[k]) begin
       prefix = $sformatf("%s/tile%0d_", k == 3 ? lane_cases : cases, tile);
       if (!file_exists({prefix, names[k]})) begin
@@ -490,15 +510,23 @@ module bdu_lane_unit_tb;
     $readmemh({prefix, names[1]}, file_jac);
     $readmemh({prefix, names[2]}, file_rays);
     $readmemh($sformatf("%s/tile%0d_%s", lane_cases, tile, names[3]), file_results);
+    $readmemh(reads_name, file_reads);
 
     load_tables(file_itab, file_jac);
     check_tables();
+    expected_reads = 0;
     for (int k = 0; k < CASE_RAYS; k++) begin
       rays.push_back(file_rays[k]);
       models.push_back(file_results[k]);
+      expected_reads += int'(file_reads[k]);
     end
+    reads_start = jacobian_reads;
     for (int gap_kind = 0; gap_kind < 4; gap_kind++) begin
       stream(rays, models, gap_kind, -1, 0);
+    end
+    if (jacobian_reads - reads_start != 4 * expected_reads) begin
+      fail($sformatf("tile %0d: %0d Jacobian reads, the model gives %0d", tile, jacobian_reads - reads_start,
+                     4 * expected_reads));
     end
     $display("tile %0d: %0d rays in four gap patterns, errors so far %0d", tile, 4 * CASE_RAYS, errors);
   endtask
