@@ -66,6 +66,8 @@ if missing:
 # Only the design and the cells below it are written, not the rest of the
 # kit's libraries.
 save = pya.SaveLayoutOptions()
+# Every structure gets the same fixed date, so that one database always streams to the same bytes.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_out, save)
 print(f"gds: {gds_out}, {sum(1 for _ in top.each_child_cell())} cells under {top_name}")

@@ -50,6 +50,8 @@ if len(lanes) != 4:
     sys.exit(1)
 
 save = pya.SaveLayoutOptions()
+# Every structure gets the same fixed date, so that one database always streams to the same bytes.
+save.gds2_write_timestamps = False
 save.clear_cells()
 save.add_cell(top.cell_index())
 layout.write(os.environ["GDS_FILE"], save)
