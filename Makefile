@@ -137,7 +137,7 @@ ci:
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
-SIGNOFF_CHECKS = check-spares-lane check-spares-top scan-shift xprop flat-timing-top clock-check-top check-currents antenna-top handoff
+SIGNOFF_CHECKS = check-spares-lane check-spares-top scan-shift xprop xprop-gates flat-timing-top clock-check-top check-currents antenna-top handoff check-ports
 
 # SIGNOFF_FLAGS passes --record after a change that moves the figures, or
 # --release for the release bars.

@@ -56,6 +56,14 @@ check-models: $(TOP_VIEW_LIBS) $(TOP_VIEW_REFERENCES) flow/check_models.py
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# PORTS
+# The top's pins and outline must stay those of release 1.1, so that the chip's floorplan does not change.
+PORTS_REFERENCE ?= flow/reference/bdu_top_1_1_ports.txt
+
+check-ports: $(TOP_VIEW_LEF)
+	python3 flow/check_ports.py --lef $(TOP_VIEW_LEF) --reference $(PORTS_REFERENCE) > $(TOP_VIEWS_DIR)/check_ports.rpt; \
+	  status=$$?; tail -2 $(TOP_VIEWS_DIR)/check_ports.rpt; exit $$status
+
 handoff: abstract-top timing-models-top check-models handoff-budgets check-scan-description
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
@@ -87,4 +95,4 @@ handoff: abstract-top timing-models-top check-models handoff-budgets check-scan-
 	  cd $(HANDOFF_DIR) && find . -type f ! -name "MANIFEST*" | sort | xargs sha256sum; } > $(HANDOFF_DIR)/MANIFEST.part
 	mv $(HANDOFF_DIR)/MANIFEST.part $(HANDOFF_DIR)/MANIFEST
 
-.PHONY: handoff abstract-top timing-models-top check-models
+.PHONY: check-ports handoff abstract-top timing-models-top check-models

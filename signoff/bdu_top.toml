@@ -79,6 +79,10 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+[[goal]]
+figure = "power_mw"
+max = 240.0                         # release 2.0: the unit on the workload at the typical corner, lanes included
+
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
