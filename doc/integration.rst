@@ -59,7 +59,7 @@ Hand-off
 level into ``build/handoff/`` with a SHA-256 manifest. ``make
 handoff-budgets`` and ``make scan-description`` write the budgets and the
 scan description into ``build/handoff_extra/``, and the abstract and timing
-views of the whole block are written into ``build/rev2/views/``. ``make
+views of the whole block are written into ``build/bdu_top/views/``. ``make
 handoff`` builds all of these first and collects them, and its manifest
 names the commit and whether the checkout was clean.
 

@@ -325,4 +325,6 @@ Revisions
 This note gives revision 2 of the interface. Revision 1 is release 1.0 and
 differs only in the range flag of a result with a negative length and in the
 ID value, as the result format and the register table state. Both revisions
-are listed in the plan (Glaslyn-BDU plan, section "Revisions").
+are listed in the plan (Glaslyn-BDU plan, section "Revisions"). Releases 1.1
+and 2.0 both implement revision 2, and nothing seen at the ports or
+registers differs between them.

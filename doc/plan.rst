@@ -75,6 +75,18 @@ The estimate enters a stage only through its node. A second stage therefore
 changes a result only when the first stage moved the estimate to another
 node.
 
+A stage whose node equals the node of the stage ahead is bypassed. It reads
+no Jacobian word, leaves its residual, gain and product registers unclocked,
+and passes the incoming thicknesses and flags on at its own latency. The
+result is the one the stage would have computed, because the word at that
+node, the bins and hence the sums and saturations are those of the stage
+ahead, whose output already carries its saturation in the range flag. The
+tables cannot change while a ray is in the unit, since such an access gets
+ERROR and has no effect (Glaslyn-BDU interface, section "Responses").
+On the testbench's workload the second stage is bypassed for 77.5% of the
+rays, which saves that share of its Jacobian reads, the largest single use
+of power in a lane that is not needed for the result.
+
 Result
 ~~~~~~
 
@@ -225,10 +237,11 @@ left out and the final register follows stage 1 at cycle 16.
        water then bone
      - product register
    * - 15
-     - stage 2 nearest node
-     - water and bone result registers of stage 1
+     - stage 2 nearest node, compared with the node of stage 1
+     - water and bone result registers of stage 1, node of stage 1
    * - 17
-     - Jacobian read for stage 2 (odd cycle)
+     - Jacobian read for stage 2 (odd cycle), unless the node is that of
+       stage 1
      - SRAM
    * - 22
      - result word assembled
@@ -249,7 +262,11 @@ Jacobian read falls between two reads of stage 1. Another assertion checks
 that stage 1 reads only in even cycles and stage 2 only in odd ones.
 
 The bins and flags follow the ray in side registers, four in ``bdu_lane`` and
-four in each stage. The last stage drops the bins it no longer needs.
+four in each stage. The last stage drops the bins it no longer needs. A stage
+followed by another also carries its node to the end of its seven cycles.
+A stage after the first carries the incoming thicknesses and the bypass bit
+in three more side registers, from which its result registers are loaded
+when it is bypassed.
 
 Table port
 ~~~~~~~~~~
@@ -632,6 +649,11 @@ Metal4 supply pins) and TopMetal1 (vertical, the lane's supply pins). The
 top's grid is on TopMetal1 and TopMetal2 and joins the lanes' TopMetal1 pins
 from TopMetal2. Signals route on Metal1 to Metal5 at both levels.
 
+The unit must draw at most 240 mW at the typical corner on the testbench's
+sustained workload (release 2.0), against 258.37 mW in release 1.1. About
+half of it is the SRAMs' read energy. runs/power.rst breaks the figure down
+by level, unit and group and gives each change with its gain.
+
 The static IR-drop limit of 3% is shared between the levels, because their
 drops add: 1.0% for the top grid from the pads to the lane pins, and 2.0%
 inside a lane. DC current density of every grid stays within the technology
@@ -655,3 +677,7 @@ Revisions
   (Glaslyn-BDU interface, section "Registers"). It is laid into the released
   1.0 top as a metal-only change, and the lanes do not change. Latency, order
   and every other register are those of revision 1.
+- Release 2.0 builds revision 2 from RTL at both levels. Its function, ports,
+  outline, clocks and budgets are those of release 1.1. Its lanes bypass a
+  correction stage whose node equals the node of the stage ahead (section
+  "Gauss-Newton stage"), to meet the power target (section "Power").
