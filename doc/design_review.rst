@@ -138,6 +138,65 @@ Findings
      - ``rst_main`` (one-cycle ``rst_n`` pulse between ``hclk`` edges during
        a waiting write; no hang); the sign-off crossings check
 
+Stage bypass of release 2.0
+---------------------------
+
+The bypass of a correction stage at the node of the stage ahead (Glaslyn-BDU
+plan, section "Gauss-Newton stage") was reviewed in the same way, against
+the requirements, the plan and the lane RTL alone. The
+arithmetic was checked on the model, including 28,055 same-node cases among
+200,000 random ones (21,045 of them saturated), and the lane with the bypass
+was simulated beside the lane without it with every port compared on every
+cycle (90,619 cycles, back-to-back and gapped rays, resets and test-mode
+resets in mid-stream, table reads, one and two stages), with no difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The product registers load in steps 4 and 5 of a ray, which fall in
+       different side registers. Gating both steps with one register's
+       bypass bit loses the bone products of a computed ray next to a
+       bypassed one (1,432 wrong results in a trial build).
+     - medium
+     - The product gate takes the bit of side3 in step 4 and of side5 in
+       step 5. The residual and gain-row gates take side3's, the result
+       selects side5's.
+     - lane unit bench (``make test-lane-unit``), bench ``workload`` and
+       ``gaps``
+   * - B2
+     - A bypass that never engages gives the same ports under every legal
+       input, so no bench run sees it, and a mutant of it survives.
+     - low
+     - The lane unit bench counts the Jacobian reads of every tile's cases
+       against the model's count. The saving itself is a figure of the power
+       run.
+     - lane unit bench, which fails on the 1.1 stage (runs/power.rst)
+   * - B3
+     - Bypass logic tied off by a parameter in the first stage leaves 99
+       unread flops that synthesis keeps, against "every cell serves the
+       function".
+     - low
+     - The bypass registers are generated only in stages after the first,
+       and the node is carried only by a stage that another follows.
+     - flat synthesis register count (Glaslyn-BDU plan, section "Size and
+       timing")
+   * - B4
+     - The plan's schedule, side registers and revisions still described
+       every stage reading the Jacobian, and the rule that no table changes
+       while a ray is in the unit was not stated where the bypass relies on
+       it.
+     - low
+     - The plan states the bypass, its reason and that rule, and makes the
+       stage 2 read conditional.
+     - this review
+
 Notes
 -----
 

@@ -388,6 +388,11 @@ about 3,600 cells rather than 12,000. Most of the lane sits in the
 interpolator's eight multipliers, of which the two 36 x 13 z-step products are
 the largest.
 
+The stage bypass of release 2.0 adds 135 registers to the flat synthesis
+(2,293 against 2,158) and 170 cells (20,846 against 20,676). Stage 1 now
+keeps all of its result bits and carries its node, and stage 2 carries the
+bypassed thicknesses.
+
 The synthesis estimate meets 8.0 ns. When it is driven for speed, the longest
 logic path (the y step) ends at 5.4 ns and the stage products at 4.6 ns. The
 only path above 6.5 ns is the inverse-table read into its capture flops, with
