@@ -101,12 +101,16 @@ proc spare_group_centres {pitch_um radius_um} {
 }
 
 proc insert_spare_groups {pitch_um radius_um masters tie_master tie_fanout} {
+  return [place_spare_groups [spare_group_centres $pitch_um $radius_um] 0 $masters $tie_master $tie_fanout]
+}
+
+# One group at each centre, numbered from first_group.
+proc place_spare_groups {centres first_group masters tie_master tie_fanout} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set tie [$db findMaster $tie_master]
-  set centres [spare_group_centres $pitch_um $radius_um]
 
-  set group 0
+  set group $first_group
   set cells 0
   foreach centre $centres {
     set members {}
@@ -163,7 +167,7 @@ proc insert_spare_groups {pitch_um radius_um masters tie_master tie_fanout} {
     incr group
   }
   global_connect
-  return [list $group $cells]
+  return [list [expr {$group - $first_group}] $cells]
 }
 
 # Distance from the worst row point to its nearest group, as placed.
@@ -219,6 +223,12 @@ proc spare_faults {{used {}}} {
 }
 
 proc spare_cover_um {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[lindex [spare_worst_point] 0] / $dbu}]
+}
+
+# Worst row point and its distance to the nearest group, each group taken at its first tie cell.
+proc spare_worst_point {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set centres {}
@@ -229,8 +239,8 @@ proc spare_cover_um {} {
     }
   }
   if {$centres eq {}} {
-    return inf
+    return [list inf {}]
   }
   set samples [spare_samples [spare_row_segments] [expr {10 * $dbu}]]
-  return [expr {[lindex [worst_spare_distance $samples $centres] 0] / $dbu}]
+  return [worst_spare_distance $samples $centres]
 }
