@@ -360,6 +360,15 @@ macros and halos.
 - Scan. Each scan twin is 3.84 um wider (14.52 um2), which adds 31,324 um2,
   so the cells take 314,708 um2.
 - Rows. At 62% they need 314,708 / 0.62 = 507,593 um2 of rows.
+
+Release 2.0 keeps this outline, as the chip's floorplan needs, and adds the
+stage bypass (Glaslyn-BDU plan, section "Gauss-Newton stage"), 135 flops and
+170 cells. Its lane starts placement at 64.2% of the rows, 0.2 points above
+the upper edge of the check's 62% +- 2, and global and detailed routing stay
+clean. The floorplan check prints this miss as waived up to 64.5%, and fails
+above that figure or below 60%. Sharing the bins' side registers with the
+bypassed thicknesses would bring the lane to 63.7%, but in a trial its
+global route left one Metal3 edge at 107%, so that change was not taken.
 - Macros. Four 416.64 x 191.34 um and two 784.48 x 118.78 um banks take
   505,241 um2. Their 10 um halos and the gaps between banks take a further
   63,171 um2 of core without rows.

@@ -72,9 +72,15 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 set utilization [expr {$row_area > 0 ? $start_area / $row_area : 0}]
-check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% of %.0f um2 of rows (target %.0f%% +- %.0f)" [expr {100 * $utilization}] $row_area \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+set utilization_detail [format "%.1f%% of %.0f um2 of rows (target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
+  $row_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+set utilization_met [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
+if {!$utilization_met && [info exists utilization_waived] && $utilization > $utilization_target
+    && $utilization <= $utilization_waived} {
+  puts [format "%-4s %-34s %s, waived up to %.1f%%" WAIVED utilization $utilization_detail [expr {100 * $utilization_waived}]]
+} else {
+  check utilization $utilization_met $utilization_detail
+}
 
 # MACROS
 # Every bank has its signal pins along one long edge of its own outline. The

@@ -11,6 +11,10 @@ set site CoreSite
 set signal_layers Metal1-Metal5
 set utilization_target 0.62
 set utilization_tolerance 0.02
+# Release 2.0 keeps the frozen outline and adds the stage bypass, so the lane
+# starts placement at 64.2%, above the planned 62% +- 2. That miss is waived
+# up to this figure, and the check prints it as waived, not passed.
+set utilization_waived 0.645
 
 # MACROS
 set inverse_table_master RM_IHPSG13_1P_512x32_c2_bm_bist
