@@ -712,7 +712,10 @@ Groups stand on a square grid of 200 um, which leaves any point at most
 141 um from a grid node. A node over a macro moves to the nearest row, or is
 dropped where no row lies within half a pitch. Where that leaves a row point
 more than 150 um from every group, a group is added at the worst point until
-none is left.
+none is left. The last detailed placement can still move a group, so at the
+top a row point that it leaves more than 150 um from every group's first
+tie cell gets a group of its own, placed and legalized in turn. On the 2.0
+top this added one group beside the spine.
 
 The groups are added at the end of the clock tree stage, after the trees
 are built and repaired and before the last detailed placement. The tree
@@ -731,13 +734,17 @@ Being added after stitching also keeps every spare flop out of the chains.
    * - ``bdu_lane``
      - 19
      - 171
-     - 0.7% of 23,782
-     - 143.1 um
+     - 0.7% of 23,925
+     - 139.1 um
    * - ``bdu_top``
-     - 31
-     - 279
-     - 7.4% of 3,796
+     - 32
+     - 288
+     - 7.5% of 3,862
      - 148.0 um
+
+The figures are those of release 2.0 (run ``release-2.0``). In release 1.0
+the lane had 23,782 cells and reached 143.1 um, and the top 31 groups in
+3,796 cells.
 
 The lane's share is near the usual 1%. The top's is far above it, because
 its cells are few and spread over a spine of 0.415 mm2 and two channels of

@@ -8,49 +8,52 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-The hand-off is release 1.1, revision 2 of the top (Glaslyn-BDU plan,
-section "Revisions"). It was laid into the released 1.0 top as a metal-only
-change in spare cells, so the cells, their places, the clock tree, the pins
-and the outline are those of 1.0, and only metal and via wiring changed
-(run record "ECO 1, revision 2 of the top"). The abstract differs from that
-of 1.0 only in the antenna figures of ``in_data[86]``.
+The hand-off is release 2.0, revision 2 of the unit built from RTL at both
+levels (Glaslyn-BDU plan, section "Revisions"). Its ports, registers,
+function, latency, clocks, budgets, pins and outline are those of release
+1.1, so the chip's floorplan does not change. ``make check-ports`` compares
+every pin's layer, shape and place and the outline with the 1.1 abstract
+and finds them equal. The cells, their places, the clock tree and the
+wiring are new, and so are the lanes' layouts.
 
 Every figure names the run that gave it, by its name in the run table. The
-figures of the revision 2 table below come from the run ``release-1.1``
-(run record "Release run of 1.1"). Unless another run is named, every other
-figure comes from the release run ``release-1.0`` (run record "Release run
-of 1.0"), in which ``make release`` rebuilt both levels, signed them off and
-built the hand-off, budgets and scan description included. Those figures
-are of the 1.0 top, and the revision 2 table shows how far the change moved
-each.
+figures of the table below come from the run ``release-2.0`` (run record
+"Release run of 2.0"), in which ``make release`` rebuilt both levels, signed
+them off at the release bars and built the hand-off, budgets and scan
+description included. Unless another run is named, every other figure in
+these notes comes from the release run ``release-1.0`` (run record "Release
+run of 1.0") and is of the 1.0 top. The table shows how far 2.0 moved each.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure in ``release-1.1``
-     - 1.0 top
-     - Revision 2
+   * - Figure
+     - ``release-1.1``
+     - ``release-2.0``
    * - sign-off setup and hold slack of the top, func
      - +1.069 ns, +0.112 ns
-     - +1.069 ns, +0.112 ns
-   * - sign-off setup slack of the top, shift, slow corner
-     - +4.645 ns
-     - +4.217 ns
+     - +1.395 ns, +0.070 ns
    * - flat timing, func, setup slow and hold fast
-     - +0.633 ns, +0.082 ns (``release-1.0``)
      - +0.633 ns, +0.082 ns
+     - +0.597 ns, +0.072 ns
    * - flat timing, shift, setup slow and hold fast
-     - +4.047 ns, +0.099 ns (``release-1.0``)
      - +4.047 ns, +0.098 ns
+     - +4.787 ns, +0.072 ns
    * - clock insertion and skew over both levels
-     - 2.427 ns, 0.228/0.097 ns (``release-1.0``)
      - 2.427 ns, 0.228/0.097 ns
+     - 2.367 ns, 0.309/0.130 ns
+   * - top to lane clock pin, slow corner
+     - 0.813 to 0.814 ns (``release-1.0``)
+     - 0.823 to 0.829 ns
    * - static IR drop, lane and top
      - 0.065% + 0.233%
-     - 0.065% + 0.233%
+     - 0.073% + 0.268%
    * - power on the workload, typical corner
      - 258.37 mW
-     - 258.37 mW
+     - 228.14 mW
+   * - scan flops on the 18 chains
+     - 9,301
+     - 9,841
 
 Hand-off
 --------

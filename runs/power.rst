@@ -194,13 +194,6 @@ Top and unit
 
 .. include:: power/release_1_1_top.rst
 
-Release 2.0
------------
-
-This section follows once 2.0 has been measured. Its tables come from the
-same two commands on the 2.0 sign-off run folders, with ``--name`` and
-``--commit`` of the 2.0 run and outputs beside those of 1.1 in runs/power/.
-
 What the 1.1 figures show
 -------------------------
 
@@ -233,3 +226,197 @@ What the 1.1 figures show
 - The top's own cells draw 7.35 mW (2.8 %). Egress merge takes 3.14 mW,
   ingress steering 1.87 mW, the register block 1.84 mW and AHB-Lite
   0.41 mW.
+
+Release 2.0
+-----------
+
+Release 2.0 (run ``release-2.0``, ``make release`` on commit c61a85a in a
+fresh clone with an empty build folder) draws 228.14 mW on the same
+workload, against 258.37 mW in 1.1 and the goal of at most 240 mW. A lane
+draws 55.21 mW, 25.56 mW of it in the SRAMs. The whole saving comes from one
+change in the lanes, the stage bypass below. The top's own cells moved by
+0.04 mW.
+
+Plan from the 1.1 breakdown
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took the candidates in the order of their estimated gain. The estimates
+come from the 1.1 tables above, and the costs from a synthesis and layout of
+the lane with the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 14 20 12
+
+   * - Candidate
+     - Cause in the 1.1 figures
+     - Estimated gain, unit
+     - Cost
+     - Taken
+   * - Second-stage Jacobian reads at an unchanged node
+     - The two Jacobian banks are read on every cycle, one read for each
+       stage and ray, at 49.9 pJ a bank (12.47 mW a lane). On the workload's
+       rays the second stage sits at the first stage's node for 77.5% of
+       them (the model on rays 134 to 255 of every tile), so it reads the
+       same word and returns the same result.
+     - 19.3 mW in the SRAMs (2 banks x 49.9 pJ x 62.5 M rays/s x 0.775 x 4
+       lanes), and up to 7 mW in the second stage's registers and products,
+       which idle on those rays
+     - 135 registers and 170 cells a lane; a compare of two nodes and a
+       select in front of the stage's result registers
+     - yes
+   * - Idle registers clocked on every cycle
+     - 259 registers at the top (the counters that rarely count, the bridge
+       and response registers) and 114 in each lane (the table port's read
+       data and tracking) make fewer than 0.05 Q transitions per cycle but
+       are clocked at 125 MHz. Their clock pins draw 3.83 mW.
+     - at most 3.8 mW, less the new clock gates
+     - about five new clock gates at the top and one or two in each lane,
+       each in the scan plan
+     - no
+   * - Clock gates held open by the workload
+     - Six gates in each lane (corner, interpolator, and the gain-row and
+       product gates of both stages) are open on every cycle, so their 708
+       registers run at 125 MHz. Their data changes on 0.46 to 0.57 of the
+       cycles, because the gather and the interpolator take one layer a
+       cycle and the products take water and then bone.
+     - none without a lower throughput
+     - 
+     - no
+   * - SRAM address, data and mask pins
+     - The banks' pins other than the clock draw under 0.1 mW in a lane:
+       their internal energy is 0.01 to 0.11 pJ a transition, and the write
+       data and masks do not move on the workload.
+     - under 0.4 mW
+     - 
+     - no
+   * - Clock tree depth and buffer sizes
+     - The tree buffers draw 4.60 mW a lane, 101 of the 136 buffers above
+       the leaves being ``sg13g2_buf_8`` or ``sg13g2_buf_16``.
+     - perhaps 1 to 2 mW a lane, not measured
+     - a tree of its own above the leaves; the bank clock buffers and the
+       inverse-table read margin of 0.25 ns depend on the present one
+     - no
+   * - Repair and hold buffers, upsized cells
+     - Repair buffers draw 1.48 mW a lane and hold buffers 0.09 mW. The lane
+       closed with 0.63 ns of setup slack.
+     - perhaps 1 to 2 mW in the unit, not measured
+     - other repair margins at both levels
+     - no
+
+The stage bypass
+~~~~~~~~~~~~~~~~
+
+A stage after the first compares its node with the node that the stage ahead
+used for the same ray. When they are equal it raises no Jacobian request,
+leaves its residual, gain-row and product registers unclocked and loads its
+result registers with the incoming thicknesses, which it carries in three
+more side registers (Glaslyn-BDU plan, section "Gauss-Newton stage"). The
+result is unchanged. The lane unit bench counts the Jacobian reads of every
+tile's cases against the model's count, and fails on the 1.1 stage (run
+``lane-bench-1.1-stage``, 2,048 reads a tile against the model's 1,300 to
+1,332).
+
+We judged the change on the routed lane rather than at placement, because
+the lane's whole layout flow takes about a minute and a half. ``signoff run
+--only power`` in a folder of its own gave 55.21 mW for the lane (run
+``power-lane-bypass``), and both release runs gave the same figure
+(``release-2.0-first`` on 8081943 and ``release-2.0`` on c61a85a, which
+differ only in the floorplan check's waiver). No placement estimate was
+made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - release-1.1
+     - release-2.0
+   * - SRAMs in the unit
+     - -19.3 mW
+     - 122.06 mW
+     - 102.24 mW (-19.82)
+   * - Second correction stage in the unit
+     - up to -7 mW
+     - 21.65 mW
+     - 12.32 mW (-9.33)
+   * - Jacobian access in the unit, SRAMs included
+     -
+     - 58.32 mW
+     - 37.41 mW (-20.91)
+   * - Unit
+     - -19 to -26 mW
+     - 258.37 mW
+     - 228.14 mW (-30.23)
+   * - Lane registers (flat synthesis)
+     - 
+     - 2,158
+     - 2,293
+   * - Lane setup and hold slack, sign-off
+     - 
+     - +0.633 ns, +0.082 ns
+     - +0.597 ns, +0.088 ns
+   * - Lane cell area
+     - 
+     - 345,531 um2
+     - 356,364 um2
+
+The second stage's product registers now run at 24.5 MHz on average instead
+of 125 MHz. The first stage now keeps all of its result bits, because the
+second stage may pass them on. Elsewhere in a lane the figures moved by
+under 0.2 mW each (reset and control +0.17 mW, first stage -0.17 mW,
+interpolator +0.09 mW), as the new placement and tree moved wires. The
+change gave more than its estimate and met the goal with 11.86 mW to spare,
+so we took no other candidate into 2.0, to keep its design review,
+equivalence and layout to one change. Nothing was tried and dropped. The
+other candidates above stay open for a later release.
+
+Tables of 2.0 and side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables were made with the same script on the release run's folders, and
+the side-by-side tables with its ``--before`` option, which was added after
+the release commit and changes nothing that the build or a check reads:
+
+::
+
+   R=build/signoff        # of the release run, in its own clone
+   R11=...                # the 1.1 release run's folder, as above
+   python3 flow/power_breakdown.py --run $R/bdu_lane --level lane --name release-2.0 \
+     --commit c61a85a --output runs/power/release_2_0_lane.rst
+   python3 flow/power_breakdown.py --run $R/bdu_top --level top --name release-2.0 \
+     --commit c61a85a --lane-run $R/bdu_lane --output runs/power/release_2_0_top.rst
+   python3 flow/power_breakdown.py --before $R11/bdu_lane --before-name release-1.1 \
+     --before-commit 303addc --run $R/bdu_lane --level lane --name release-2.0 \
+     --commit c61a85a --output runs/power/compare_lane.rst
+   python3 flow/power_breakdown.py --before $R11/bdu_top_rev2 --before-name release-1.1 \
+     --before-commit 303addc --before-lane-run $R11/bdu_lane --run $R/bdu_top --level top \
+     --name release-2.0 --commit c61a85a --lane-run $R/bdu_lane --output runs/power/compare_top.rst
+
+Every column of every table adds up to its run's ``power_mw`` within
+0.0001 mW. The script exits with an error on a missing file, an unreadable
+line or a sum that is off. A copy of the 1.1 lane's ``instances.tsv`` cut
+after 3,000,000 bytes stops it with "last line has no newline, the file
+looks truncated", an activity line without its duty stops it with "cannot
+parse", and a row raised by 1% stops it with "rows add up to 62.7994 mW,
+against 62.7543 mW".
+
+Lane, 1.1 and 2.0
+^^^^^^^^^^^^^^^^^
+
+.. include:: power/compare_lane.rst
+
+Top and unit, 1.1 and 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power/compare_top.rst
+
+Lane of 2.0
+^^^^^^^^^^^
+
+.. include:: power/release_2_0_lane.rst
+
+Top and unit of 2.0
+^^^^^^^^^^^^^^^^^^^
+
+.. include:: power/release_2_0_top.rst

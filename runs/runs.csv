@@ -60,3 +60,16 @@ release-1.1,2026-12-22,both,signoff,,,0.633,0.000,0.082,0,0,make signoff REV2_SI
 rev2-record,2026-12-22,top,signoff,,,1.069,0.000,0.112,,0,signoff run of revision 2 at 69eea32 on the release-1.1 build folder without --record: SIGNOFF PASS 32 passed with the record check
 ci-1.1b,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 69eea32 with an empty HOME: ci 23 passed and 0 failed in 14 min 25 s
 ci-1.1c,2026-12-22,both,ci,,,,,,,,.ci/run in a fresh clone of 0a70511 (ECO script with one connection call per cell) with an empty HOME: ci 23 passed and 0 failed in 10 min 43 s
+ci-merge,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 5d92293 (revision 2 merged into the sources) with an empty HOME: ci 18 passed and 0 failed in 11 min 40 s
+lane-bypass,2026-12-23,lane,route,20846,356364,1.049,0.000,0.243,,0,stage bypass at the node of the stage ahead; the whole lane flow in 1 min 30 s; flow's final report after the ECO stage
+power-lane-bypass,2026-12-23,lane,signoff,,,,,,,,signoff run --only power on lane-bypass: 55.208 mW against 62.754 mW in release-1.1 (SRAM 25.559 against 30.515); runs/power.rst
+lane-bench-1.1-stage,2026-12-23,lane,test,,,,,,,,lane unit bench with the Jacobian read count on the 1.1 stage RTL: BENCH FAIL with 4 errors (2048 reads per tile against the model's 1300 to 1332); the bypass RTL passes
+trial-2.0,2026-12-23,both,signoff,,,0.597,0.000,0.062,0,0,make signoff SIGNOFF_FLAGS=--record in the working build folder with the stage bypass and the port check and before the spare fix: SIGNOFF PASS lane 29 and top 30; unit 228.15 mW; every own check passed except check-spares-top (152.1 um against 150); 65 min 34 s
+spare-group-added,2026-12-23,top,cts,,,,,,,,top tree stage again with a group added at the row point that the legalizer left out of reach: 32 groups and 288 cells; every row point within 148.0 um; a planning radius of 140 um alone had left 152.1 um
+top-record-2.0,2026-12-23,top,signoff,1942,70508,1.395,0.000,0.070,0,0,signoff run of the top with --record after the spare fix: SIGNOFF PASS 30 passed; unit 228.14 mW; check-spares-top and check-spares-lane passed
+release-2.0-first,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,first release run: make release in a fresh clone of 8081943 with an empty build folder and an empty HOME; 60 min 55 s; exit 0; SIGNOFF PASS lane 30 and top 31 at the release bars; unit 228.14 mW against the goal of 240; every own check passed; superseded because CI then failed on the lane utilization check; runs/release_2_0.rst
+signoff-2.0-first,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make signoff in a second fresh clone of 8081943 with an empty build folder and an empty HOME; 70 min 26 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.0-first
+ci-2.0-first,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of daabea5 (the records of release-2.0-first not yet in) with an empty HOME: ci 18 passed and 1 failed in 11 min 5 s; check-floorplan-lane: utilization 64.2% of 503491 um2 of rows against 62% +- 2
+ci-2.0,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of b7ac61e (the release commit c61a85a and the breakdown script's --before option) with an empty HOME: ci 19 passed and 0 failed in 15 min 24 s; the lane utilization printed as waived at 64.2%
+release-2.0,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make release in a fresh clone of c61a85a with an empty build folder and an empty HOME; 70 min 48 s; exit 0; SIGNOFF PASS lane 30 and top 31 at the release bars; unit 228.14 mW against the goal of 240; every own check passed with the figures of release-2.0-first; GDS equal byte for byte; runs/release_2_0.rst
+signoff-2.0,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make signoff in a second fresh clone of c61a85a with an empty build folder and an empty HOME; 83 min 53 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.0

@@ -11,15 +11,75 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
-## Sources
+## Release 2.0
 
-Revision 2 is now the source of the design. The patches that release 1.1
-applied to a copy of the 1.0 trees have been applied to `rtl/`, `model/`,
-`tb/` and `tests/` themselves, and make builds revision 2 from RTL at both
-levels. The lane's own result keeps the range flag of revision 1, so the
-lane bench in `tests/lane` reads its expected results from
+Release 2.0 builds revision 2 of the unit (doc/plan.rst, "Revisions") from
+RTL at both levels, with the function, clocks, budgets, ports and outline of
+release 1.1, and draws 228.14 mW on the testbench's workload at the typical
+corner, against 258.37 mW in 1.1 and the goal of at most 240 mW. The saving
+is in the lanes. A correction stage whose nearest Jacobian node equals the
+node of the stage ahead would read the same word and return the same
+result, so it now reads nothing and passes the ray on (doc/plan.rst,
+"Gauss-Newton stage"). On the workload that spares 77.5% of the second
+stage's reads. runs/power.rst breaks both releases down by level, unit and
+group, and gives the change with its estimate and its figures.
+
+Release 2.0 is commit c61a85a, which its release run built. In the run
+`release-2.0` (runs/release_2_0.rst), `make release` in a fresh clone with
+an empty build folder and an empty HOME gave `SIGNOFF PASS` at the release
+bars for the lane (30 passed) and the top (31 passed, the power goal among
+them), and every check of ours passed (70 min 48 s, exit 0). `make signoff`
+in a second fresh clone of the same commit (run `signoff-2.0`) gave the same
+verdicts and figures, with the lane's extra DRC rules included. A first
+release run of the commit before it passed as well, but CI then failed on
+the lane's utilization at the start of placement, 64.2% against the planned
+62% +- 2 (README, "Closed and open"). The commits after c61a85a hold only
+the records of these runs: this README, the run records and tables, the
+power tables with the option of the breakdown script that puts two runs
+side by side, the figures of the integration and floorplan notes, with the
+floorplan notes' account of the spare group added after placement, and the
+layout pictures.
+
+Revision 2 is now the source. The patches that release 1.1 applied to a
+copy of the 1.0 trees stand in `rtl/`, `model/`, `tb/` and `tests/`. The
+lane's own result keeps the range flag of revision 1, so the lane bench in
+`tests/lane` reads its expected results and Jacobian read counts from
 `tests/lane/cases`, which the model's generator writes beside the unit's
 vectors.
+
+Timing figures are at the slow corner (1.08 V, 125 C) for setup and the fast
+corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
+2.0 column comes from `release-2.0` and the 1.1 column from `release-1.1`.
+
+| Target | Limit | 1.1 | 2.0 | Source |
+|---|---|---|---|---|
+| Unit power, workload, typical corner | at most 240 mW | 258.37 mW | 228.14 mW | top sign-off (goals, power) |
+| Lane power, the same | recorded | 62.75 mW, 30.52 mW in the SRAMs | 55.21 mW, 25.56 mW in the SRAMs | lane sign-off (power) |
+| Main clock `clk`, setup | 8.0 ns, 0.24 ns uncertainty | +0.633 ns lane, +1.069 ns top, +0.633 ns flat | +0.597 ns lane, +1.395 ns top, +0.597 ns flat | sign-off runs, `make flat-timing-top` |
+| Main clock, hold | 0.05 ns uncertainty | +0.082 ns lane, +0.112 ns top, +0.082 ns flat | +0.088 ns lane, +0.070 ns top, +0.072 ns flat | the same |
+| Fabric clock `hclk` | 20.0 ns, 0.40 ns uncertainty | met | met in every mode and corner | top sign-off (slack) |
+| Scan shift mode | 40 ns | setup +4.047 ns, hold +0.098 ns flat | setup +4.787 ns, hold +0.072 ns flat | `make flat-timing-top` |
+| Port budgets | in 3.2 ns, out 4.0 ns, AHB-Lite 9.0 ns | met | met | top sign-off (sdc, slack) |
+| Insertion | 5.1 ns | 2.427 ns | 2.367 ns | `make clock-check-top` |
+| Skew over both levels, without derate | 0.7 ns | 0.228 ns slow, 0.097 ns fast | 0.309 ns slow, 0.130 ns fast | `make clock-check-top` |
+| Bank `A_CLK` to capture flops, with derate | 0.25 ns | 0.222 ns | 0.208 ns | `make clock-check-top` |
+| Static IR drop | 3% (lane 2.0%, top 1.0%) | 0.065% + 0.233% = 0.298% | 0.073% + 0.268% = 0.341% | `make check-currents` |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 at both levels | sign-off routing check |
+| Throughput | 2.0 rays per cycle | 2.000 | 2.000 | testbench workload run |
+| Outlines | lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um | met | the same, within the die-area goals | sign-off goals |
+| Top ports and outline | equal to the 1.1 abstract | | 295 pins, 368 pin shapes and the outline equal | `make check-ports` |
+| Function | locked testbench at both levels, `ID` 0x42445502 | pass | every bench run passes on RTL and netlists (15 items at the lane, 16 at the top), latency and order unchanged | sign-off bench, gatesim, equiv |
+| Scan | 18 chains | 9,301 flops | 9,841 flops, every chain shifts | `make scan-shift` |
+| Antennas across the lane edge | ratio up to 220 may stand | no marker | no marker | `make antenna-top` |
+| Spare cells within reach | about 150 um | 143.1 um lane, 148.0 um top | 139.1 um lane (19 groups), 148.0 um top (32 groups) | `make check-spares-lane`, `make check-spares-top` |
+| Router violations, DRC, LVS | none, at the release bars | 0 | 0 at both levels | release sign-off |
+
+The lane synthesizes to 20,840 cells with 2,293 flops (20,670 and 2,158 in
+1.1), and the top to 1,942 cells. The hand-off views of 2.0 come from
+`make handoff` in the release run. Their model check passed with 874 arcs in
+each func view and 910 in each shift view, 0 off.
+
+<img src="doc/lane_routed.png" width="240" alt="Routed lane, Metal5 only">
 
 ## Release 1.1
 
@@ -55,17 +115,16 @@ revision 2 column comes from that run and the 1.0 column from `release-1.0`.
 | Insertion and skew | 5.1 ns, 0.7 ns | 2.427 ns, 0.228/0.097 ns | 2.427 ns, 0.228/0.097 ns | `make clock-check-top` |
 | Static IR drop | 3% | 0.298% | 0.065% + 0.233% = 0.298% | `make check-currents` |
 | Power, typical corner | | 258.37 mW | 258.37 mW | top sign-off |
-| Spare cells | | 217 gates and flops in 31 groups | 12 used in 3 groups, 205 left, every spare flop among them | `make check-spares-rev2` |
+| Spare cells | | 217 gates and flops in 31 groups | 12 used in 3 groups, 205 left, every spare flop among them | `make check-spares-rev2` at 303addc |
 
-`make handoff` now builds the views of release 1.1 from the ECO layout. Its
+At 303addc, `make handoff` builds the views of release 1.1 from the ECO layout. Their
 abstract differs from that of 1.0 only in the antenna figures of one input
 pin (`in_data[86]`), whose wire the router changed while it rerouted the
 ECO's nets.
 
 ## Release 1.0
 
-Release 1.0 is commit 746f661. Its figures stand for the lanes and for the
-1.0 top, which `make signoff` still rebuilds and signs off. Both levels pass the whole
+Release 1.0 is commit 746f661, and it is rebuilt from that commit. Both levels pass the whole
 sign-off at the release bars (`SIGNOFF PASS` from `signoff run --release`),
 and every check of ours passes, in the release run recorded in
 runs/release.rst. The figures below come from that run, which rebuilt both
@@ -107,8 +166,8 @@ synthesizes to about 84,600 cells against the planned 139,000, because a
 correction stage is about 3,600 cells rather than 12,000; no function was
 added or cut to reach a size. Placed, the lane has 23,776 cells, 171 of them
 spares, and the top 3,792 cells, 279 of them spares. Power on the
-testbench's workload is 258 mW for the unit (62.75 mW a lane, 30.5 mW of it in
-the SRAMs), at the typical corner.
+testbench's workload was 258 mW for the unit in 1.0 and 1.1 (62.75 mW a lane,
+30.5 mW of it in the SRAMs), at the typical corner.
 
 The RTL is frozen at commit 6b30386.
 
@@ -125,6 +184,15 @@ Closed for 1.1: revision 2 of the top as a metal-only change through the
 spare cells, signed off with its frozen check against the 1.0 top, with every
 check of ours on its layout and its equivalence with the patched RTL in CI.
 
+Closed for 2.0: revision 2 built from RTL at both levels; the unit's power on
+the workload at 228.14 mW against the goal of 240 mW, with a breakdown of
+1.1 and 2.0 (runs/power.rst); the top's pins and outline held to the 1.1
+abstract by `make check-ports`; every GDS streamed with a fixed date, so
+that the same database gives the same bytes (the lane and top GDS of
+`release-2.0` and `signoff-2.0` are equal byte for byte); the lane unit
+bench in CI with its own expected results and Jacobian read counts; the
+lane's extra DRC rules on the released lane GDS, in `signoff-2.0`.
+
 Open:
 
 - Metal density was not checked (sign-off prints "density was not checked"),
@@ -136,10 +204,23 @@ Open:
   "Test mode"). Shorter pulses leave a result behind, as a testbench probe
   showed.
 - Five control mutants at the top survive because no legal input reaches
-  them (runs/mutants.rst); the check passes at 15 of 20.
+  them (runs/mutants.rst), and one in the lane's `busy` logic; both checks
+  pass. A stage bypass that never engages changes no port and survives any
+  bench run. The lane unit bench catches it by its Jacobian read count, and
+  sign-off sets such mutants aside as unused reads.
 - The release bars leave the kit's extra DRC rules out of the lane, which
-  has over 10,000 cells. They passed on the same lane GDS in a run of their
-  own (`lane-extra-drc`), not in the release run.
+  has over 10,000 cells. They passed on the same lane GDS, equal byte for
+  byte, in `signoff-2.0`, not in the release run.
+- The lane starts placement at 64.2% of its rows, above the planned 62% +- 2
+  of the requirements, because release 2.0 keeps the frozen outline and adds
+  the stage bypass. The floorplan check prints the miss as waived up to
+  64.5% (doc/floorplan.rst, "Outline"). Sharing the bins' side registers
+  with the bypassed thicknesses would give 63.7%, but its trial layout left
+  one global-route edge at 107%, so it was not taken.
+- The other power candidates of runs/power.rst (idle registers clocked on
+  every cycle, the clock tree's buffer sizes, repair margins) were estimated
+  and not taken. The power figure rests on activity without glitches, as
+  sign-off computes it.
 - Each spare flop has its clock pin tied low, so a change that uses one
   must also bring it a clock wire from the nearest clock net. The ECO of
   release 1.1 used no spare flop, so that wire is still untried.
