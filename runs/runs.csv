@@ -74,3 +74,4 @@ ci-2.0,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of b7ac61e (the releas
 release-2.0,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make release in a fresh clone of c61a85a with an empty build folder and an empty HOME; 70 min 48 s; exit 0; SIGNOFF PASS lane 30 and top 31 at the release bars; unit 228.14 mW against the goal of 240; every own check passed with the figures of release-2.0-first; GDS equal byte for byte; runs/release_2_0.rst
 signoff-2.0,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make signoff in a second fresh clone of c61a85a with an empty build folder and an empty HOME; 83 min 53 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.0
 ci-2.0b,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 223ba2b (the release records) with an empty HOME: ci 19 passed and 0 failed in 10 min 34 s
+ci-2.0c,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of a44a8f7 (the pending row of the lane utilization) with an empty HOME: ci 19 passed and 0 failed in 8 min 42 s
