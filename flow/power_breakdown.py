@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import bisect
 import json
 import os
 import re
 import sys
 from collections import defaultdict
+
+from netlist import InputError, expand, read_modules, read_text
 
 STANDARD_PREFIX = "sg13g2_"
 STANDARD_OUTPUTS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
@@ -69,17 +70,6 @@ GROUPS = [
 ]
 CLOCK_GROUPS = {"clock_tree", "clock_sram", "clock_gate"}
 TRANSPARENT_GROUPS = {"logic", "tie", "clock_tree", "clock_sram", "hold", "repair", "port"}
-
-
-class InputError(Exception):
-    pass
-
-
-def read_text(path, what):
-    if not os.path.isfile(path):
-        raise InputError(f"{what} {path} is missing")
-    with open(path) as handle:
-        return handle.read()
 
 
 # REPORT
@@ -164,169 +154,38 @@ def read_activity(run):
 
 # NETLIST
 
-TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
-NAME, IDENTIFIER, CONSTANT, NUMBER = 1, 2, 3, 4
-
-
 class Netlist:
     def __init__(self, path):
         self.path = path
-        text = read_text(path, "netlist")
-        text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)|//[^\n]*", " ", text, flags=re.S)
-        self.newlines = [match.start() for match in re.finditer("\n", text)]
-        self.tokens = [(match.lastindex, match.group(match.lastindex), match.start())
-                       for match in TOKEN.finditer(text)]
-        self.position = 0
-        self.vectors = {}
+        module = read_modules(path)[0]
+        self.vectors = {name: bounds for _, name, bounds in module.declarations if bounds}
         self.ports = {}                 # bit -> input or output
-        self.instances = {}             # name -> (cell, {pin: net})
-        self.aliases = {}
-        self.parse()
-
-    def fail(self, message):
-        offset = self.tokens[min(self.position, len(self.tokens) - 1)][2] if self.tokens else 0
-        line = bisect.bisect_left(self.newlines, offset) + 1
-        raise InputError(f"{self.path}:{line}: {message}")
-
-    def peek(self):
-        if self.position >= len(self.tokens):
-            self.fail("unexpected end of file, the netlist looks truncated")
-        return self.tokens[self.position]
-
-    def take(self, expected=None):
-        kind, value, _ = self.peek()
-        if expected is not None and value != expected:
-            self.fail(f"expected {expected!r}, found {value!r}")
-        self.position += 1
-        return kind, value
-
-    def name(self):
-        kind, value = self.take()
-        if kind not in (NAME, IDENTIFIER):
-            self.fail(f"expected a name, found {value!r}")
-        return value
-
-    def number(self):
-        kind, value = self.take()
-        if kind != NUMBER:
-            self.fail(f"expected a number, found {value!r}")
-        return int(value)
-
-    def parse(self):
-        while self.peek()[1] != "module":
-            self.position += 1
-        self.take("module")
-        self.name()
-        if self.peek()[1] == "(":
-            while self.take()[1] != ")":
-                pass
-        self.take(";")
-        while True:
-            kind, value, _ = self.peek()
-            if value == "endmodule":
-                break
-            if value in ("input", "output", "inout", "wire"):
-                self.declaration()
-            elif value == "assign":
-                self.assignment()
-            elif kind in (NAME, IDENTIFIER):
-                self.instance()
-            else:
-                self.fail(f"unexpected {value!r}")
-
-    def range(self):
-        self.take("[")
-        high = self.number()
-        self.take(":")
-        low = self.number()
-        self.take("]")
-        return high, low
-
-    def declaration(self):
-        _, kind = self.take()
-        bounds = self.range() if self.peek()[1] == "[" else None
-        while True:
-            name = self.name()
-            bits = [name]
-            if bounds:
-                self.vectors[name] = bounds
-                step = 1 if bounds[0] < bounds[1] else -1
-                bits = [f"{name}[{index}]" for index in range(bounds[0], bounds[1] + step, step)]
+        for kind, name, bounds in module.declarations:
             if kind in ("input", "output"):
-                for bit in bits:
+                for bit in expand(name, bounds):
                     self.ports[bit] = kind
-            if self.take()[1] == ";":
-                return
+        self.aliases = {}
+        for left, right in module.assigns:
+            for target, source in zip(left, right):
+                if target is not None and source is not None:
+                    self.aliases[self.resolve(target)] = self.resolve(source)
 
-    def expression(self):
-        kind, value = self.take()
-        if value == "{":
-            bits = []
-            while True:
-                bits.extend(self.expression())
-                if self.take()[1] == "}":
-                    return bits
-        if kind == CONSTANT:
-            return [None] * int(value.split("'")[0])
-        if kind not in (NAME, IDENTIFIER):
-            self.fail(f"cannot read a connection starting at {value!r}")
-        if self.peek()[1] == "[":
-            self.take("[")
-            high = self.number()
-            low = high
-            if self.peek()[1] == ":":
-                self.take(":")
-                low = self.number()
-            self.take("]")
-        elif value in self.vectors:
-            high, low = self.vectors[value]
-        else:
-            return [value]
-        step = 1 if high < low else -1
-        return [f"{value}[{index}]" for index in range(high, low + step, step)]
-
-    def assignment(self):
-        self.take("assign")
-        left = self.expression()
-        self.take("=")
-        right = self.expression()
-        self.take(";")
-        if len(left) != len(right):
-            self.fail("assign with sides of different widths")
-        for target, source in zip(left, right):
-            if target is not None and source is not None:
-                self.aliases[self.resolve(target)] = self.resolve(source)
+        # A bus pin is split into bits numbered from 0 at its right end.
+        self.instances = {}             # name -> (cell, {pin: net})
+        for name, (cell, connections) in module.instances.items():
+            pins = {}
+            for pin, bits in connections:
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+            self.instances[name] = (cell, pins)
 
     def resolve(self, net):
         while net in self.aliases:
             net = self.aliases[net]
         return net
-
-    def instance(self):
-        cell = self.name()
-        if self.peek()[1] == "#":
-            self.fail(f"parameters on {cell} are not supported")
-        name = self.name()
-        pins = {}
-        self.take("(")
-        while self.peek()[1] != ")":
-            self.take(".")
-            pin = self.name()
-            self.take("(")
-            bits = [] if self.peek()[1] == ")" else self.expression()
-            self.take(")")
-            if len(bits) == 1:
-                pins[pin] = bits[0]
-            else:
-                for index, bit in enumerate(reversed(bits)):
-                    pins[f"{pin}[{index}]"] = bit
-            if self.peek()[1] == ",":
-                self.take(",")
-        self.take(")")
-        self.take(";")
-        if name in self.instances:
-            self.fail(f"instance {name} appears twice")
-        self.instances[name] = (cell, pins)
 
 
 def base_pin(pin):

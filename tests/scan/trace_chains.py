@@ -2,8 +2,12 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "flow"))
+from netlist import InputError, expand, read_modules, read_text
 
 CHAIN_COUNT = 18
 HCLK_CHAIN = 17
@@ -14,7 +18,6 @@ INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 AND_GATES = re.compile(r"sg13g2_and2_\d+$")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+$")
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\[\d+:\d+\]|\S")
 DECLARATION = re.compile(r"\b(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]*);")
 
 
@@ -27,26 +30,18 @@ def declared_ports(text):
     ports = {}
     for direction, msb, lsb, names in DECLARATION.findall(text):
         for name in names.replace(",", " ").split():
-            ports[name] = (direction, int(msb) if msb else None, int(lsb) if lsb else None)
+            ports[name] = (direction, (int(msb), int(lsb)) if msb else None)
     return ports
 
 
 def read_model_ports(paths):
     ports = {}
     for path in paths:
-        text = re.sub(r"//.*", "", open(path).read())
+        text = re.sub(r"//.*", "", read_text(path, "model"))
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.DOTALL)
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.DOTALL):
             ports[match.group(1)] = declared_ports(match.group(2))
     return ports
-
-
-def bits(name, port):
-    direction, msb, lsb = port
-    if msb is None:
-        return [name]
-    step = -1 if msb >= lsb else 1
-    return [f"{name}[{i}]" for i in range(msb, lsb + step, step)]
 
 
 def is_flop(ports):
@@ -55,78 +50,55 @@ def is_flop(ports):
 
 # NETLIST
 class Module:
-    def __init__(self, name):
-        self.name = name
+    def __init__(self, parsed):
+        self.name = parsed.name
         self.ports = {}
         self.instances = {}
         self.driver = {}
         self.loads = {}
-
-    def declare(self, text):
-        for port, spec in declared_ports(text).items():
-            self.ports[port] = spec
-            if spec[0] == "input":
-                for bit in bits(port, spec):
+        for kind, name, bounds in parsed.declarations:
+            if kind == "wire":
+                continue
+            self.ports[name] = (kind, bounds)
+            if kind == "input":
+                for bit in expand(name, bounds):
                     self.driver[bit] = ("port", bit)
 
 
-def read_netlist(path, cell_ports, modules):
-    module = None
-    statement = []
-    for token in TOKEN.findall(open(path).read()):
-        if token == "endmodule":
-            module = None
-            statement = []
-        elif token != ";":
-            statement.append(token)
-        elif statement[0] == "module":
-            module = Module(statement[1])
-            modules[module.name] = module
-            statement = []
-        elif module is None:
-            raise Fault(f"{path}: statement outside a module")
-        elif statement[0] in ("input", "output", "inout"):
-            module.declare(" ".join(statement) + ";")
-            statement = []
-        elif statement[0] == "wire":
-            statement = []
-        elif statement[0] == "assign":
-            raise Fault(f"{path}: assign statements are not expected")
-        else:
-            add_instance(module, statement, cell_ports, modules)
-            statement = []
+# A netlist may instantiate a module of a later one, so every module takes its
+# ports before any instance is connected.
+def read_netlists(paths, cell_ports):
+    parsed = {}
+    for path in paths:
+        for module in read_modules(path):
+            if module.name in parsed:
+                raise Fault(f"{path}: module {module.name} is defined twice")
+            if module.assigns:
+                raise Fault(f"{path}: assign statements are not expected")
+            parsed[module.name] = module
+    modules = {name: Module(module) for name, module in parsed.items()}
+    for name, module in parsed.items():
+        for instance, (master, connections) in module.instances.items():
+            add_instance(modules[name], instance, master, connections, cell_ports, modules)
+    return modules
 
 
-def add_instance(module, statement, cell_ports, modules):
-    master, name = statement[0], statement[1].lstrip("\\")
+def add_instance(module, name, master, connections, cell_ports, modules):
     ports = modules[master].ports if master in modules else cell_ports.get(master)
     if ports is None:
         raise Fault(f"{module.name}: no model for {master} ({name})")
-    body = statement[3:-1]
     pins = {}
-    i = 0
-    while i < len(body):
-        if body[i] == ",":
-            i += 1
-            continue
-        if body[i] != "." or body[i + 2] != "(":
-            raise Fault(f"{module.name}: cannot read the connections of {name}")
-        pin = body[i + 1]
-        j = i + 3
-        depth = 1
-        while depth:
-            depth += {"(": 1, ")": -1}.get(body[j], 0)
-            j += 1
-        nets = [token.lstrip("\\") for token in body[i + 3:j - 1] if token not in ("{", "}", ",")]
-        i = j
+    for pin, nets in connections:
         if pin not in ports:
             raise Fault(f"{module.name}: {master} has no pin {pin} ({name})")
         if not nets:
             continue
-        pin_bits = bits(pin, ports[pin])
+        pin_bits = expand(pin, ports[pin][1])
         if len(nets) != len(pin_bits):
             raise Fault(f"{module.name}: {name}.{pin} joins {len(nets)} nets to {len(pin_bits)} bits")
         for bit, net in zip(pin_bits, nets):
+            if net is None:
+                continue
             pins[bit] = net
             if ports[pin][0] == "output":
                 module.driver[net] = (name, bit)
@@ -325,13 +297,10 @@ def main():
     if args.description and not args.shift_constraints:
         parser.error("--description needs --shift-constraints")
 
-    # A netlist may instantiate a module of a later one, so every port list is read first.
-    cell_ports = read_model_ports(args.models + args.netlists)
-    modules = {}
     try:
-        for path in args.netlists:
-            read_netlist(path, cell_ports, modules)
-    except Fault as fault:
+        cell_ports = read_model_ports(args.models)
+        modules = read_netlists(args.netlists, cell_ports)
+    except (Fault, InputError) as fault:
         sys.exit(f"trace_chains: {fault}")
     if args.top not in modules:
         sys.exit(f"trace_chains: no module {args.top}")
