@@ -68,8 +68,14 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
+# The lane is built at the highest effort, which maps it into less area at the same clock;
+# the top keeps the default.
 file mkdir $out_dir/stages
-synthesize -stages $out_dir/stages
+set build_options [list -stages $out_dir/stages]
+if {$top eq "bdu_lane"} {
+  lappend build_options -effort max
+}
+synthesize {*}$build_options
 
 # NETLIST AND REPORTS
 write_netlist -flat -paths $out_dir/$top.v
