@@ -137,10 +137,16 @@ module bdu_lane
     .gated_clk (index_clk)
   );
 
+  // Clamping changes only the lowest bit of an index, so its upper bits are the bins' own
+  // and are read from the bins register rather than held twice.
+  logic              index_ix0;
+  logic              index_iy0;
+  logic              index_iz0;
+
   always_ff @(posedge index_clk) begin
-    index_ix         <= split_ix;
-    index_iy         <= split_iy;
-    index_iz         <= split_iz;
+    index_ix0        <= split_ix[0];
+    index_iy0        <= split_iy[0];
+    index_iz0        <= split_iz[0];
     index_fx         <= split_fx;
     index_fy         <= split_fy;
     index_fz         <= split_fz;
@@ -149,6 +155,10 @@ module bdu_lane
     index_range_flag <= clamp_x || clamp_y || clamp_z;
     index_delayed    <= ray_waiting;
   end
+
+  assign index_ix = {index_bins[13:11], index_ix0};
+  assign index_iy = {index_bins[BIN_W+13:BIN_W+11], index_iy0};
+  assign index_iz = {index_bins[2*BIN_W+13:2*BIN_W+12], index_iz0};
 
   // SIDE REGISTERS, CYCLES 2 TO 9
   // Fractions, bins and flags follow the gather in registers that hold one ray for two cycles.
