@@ -227,19 +227,32 @@ proc spare_cover_um {} {
   return [expr {[lindex [spare_worst_point] 0] / $dbu}]
 }
 
-# Worst row point and its distance to the nearest group, each group taken at its first tie cell.
+# Worst row point and its distance to the nearest group, each group taken at
+# the centre of its cells, where the groups are planned from.
 proc spare_worst_point {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set centres {}
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {[string match spare_*_tie0 [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend centres [list $x $y]
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      continue
     }
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $boxes $group]} {
+      lassign [dict get $boxes $group] x0 y0 x1 y1
+      set cell [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set boxes $group $cell
   }
-  if {$centres eq {}} {
+  if {[dict size $boxes] == 0} {
     return [list inf {}]
+  }
+  set centres {}
+  dict for {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   }
   set samples [spare_samples [spare_row_segments] [expr {10 * $dbu}]]
   return [worst_spare_distance $samples $centres]

@@ -211,22 +211,6 @@ utl::info FLW 31 "spares: $groups groups of $cells cells"
 sort_into_spine
 detailed_placement
 
-# The legalizer can move a group far enough to leave a row point out of
-# reach. Such a point gets a group of its own.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-for {set round 0} {$round < 4} {incr round} {
-  lassign [spare_worst_point] worst point
-  if {$worst <= 150.0 * $dbu} {
-    break
-  }
-  lassign [place_spare_groups [list $point] $groups $spare_masters sg13g2_tielo 8] added added_cells
-  incr groups $added
-  incr cells $added_cells
-  utl::info FLW 32 [format "spares: group added at (%.1f, %.1f) um" {*}[lmap v $point {expr {$v / $dbu}}]]
-  sort_into_spine
-  detailed_placement
-}
-
 check_placement -verbose
 report_spare_cover
 
