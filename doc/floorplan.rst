@@ -361,14 +361,15 @@ macros and halos.
   so the cells take 314,708 um2.
 - Rows. At 62% they need 314,708 / 0.62 = 507,593 um2 of rows.
 
-Release 2.0 keeps this outline, as the chip's floorplan needs, and adds the
+Release 2.0 kept this outline, as the chip's floorplan needs, and added the
 stage bypass (Glaslyn-BDU plan, section "Gauss-Newton stage"), 135 flops and
-170 cells. Its lane starts placement at 64.2% of the rows, 0.2 points above
-the upper edge of the check's 62% +- 2, and global and detailed routing stay
-clean. The floorplan check prints this miss as waived up to 64.5%, and fails
-above that figure or below 60%. Sharing the bins' side registers with the
-bypassed thicknesses would bring the lane to 63.7%, but in a trial its
-global route left one Metal3 edge at 107%, so that change was not taken.
+170 cells, which took the lane to 64.2% of its rows. Release 2.1 takes the
+area back (runs/area.rst). The halo in front of each bank's pin edge and
+back is cut from 10 to 5 um, which adds 19,325 um2 of rows, and synthesis at
+its highest effort with eight index flops fewer takes 2,542 um2 of cells
+off. The lane then starts at 61.3% of 522,816 um2 of rows, within the
+check's 62% +- 2 and under the 62.5% of release 1.0.
+
 - Macros. Four 416.64 x 191.34 um and two 784.48 x 118.78 um banks take
   505,241 um2. Their 10 um halos and the gaps between banks take a further
   63,171 um2 of core without rows.
@@ -444,10 +445,18 @@ name. Positions are lower-left corners in R0.
 - The logic column east of the banks is 303.8 um wide beside the
   inverse-table rows and 372.8 um beside the Jacobian pair.
 - Banks sit on the row and site grid and are fixed. Rows are cut 10 um
-  round each of them, and the bands have no hard blockage.
+  east and west of each bank, which keeps the gap between the banks of a
+  row free, and 5 um north and south of it, in front of its pin edge and its
+  back. The pins are Metal2 squares on the edge, and their wires leave
+  upward on Metal2 over the first row. The outline above was derived with
+  10 um on every side. The bands have no hard blockage.
 - A soft blockage 40 um wide covers the east mouth of each band, where
-  every bank's wires leave it. Global placement stays out, and repair may
-  still use it.
+  every bank's wires leave it: at the east end of the inverse-table banks
+  for the crossbar band, and of the Jacobian banks for the stage band.
+  Global placement stays out, and repair may still use it. Until release
+  2.0 both stood at the inverse-table column, 69 um east of the Jacobian
+  banks, and with the narrower halos the stage band's real mouth reached
+  113% at global route.
 - Registers on a short net to exactly one bank, its capture flops and its
   address and control registers, are held in a strip of four rows
   (15.12 um) in front of that bank's pin edge. That is 41 registers for each
@@ -712,10 +721,11 @@ Groups stand on a square grid of 200 um, which leaves any point at most
 141 um from a grid node. A node over a macro moves to the nearest row, or is
 dropped where no row lies within half a pitch. Where that leaves a row point
 more than 150 um from every group, a group is added at the worst point until
-none is left. The last detailed placement can still move a group, so at the
-top a row point that it leaves more than 150 um from every group's first
-tie cell gets a group of its own, placed and legalized in turn. On the 2.0
-top this added one group beside the spine.
+none is left. Reach is measured from the centre of each group's cells,
+where the groups are planned from. Release 2.0 measured it from each
+group's first tie cell, at one end of the group and about 14 um from its
+centre, and the top then added a group after placement to cover that
+offset. Measured from the centre, the top needs no added group.
 
 The groups are added at the end of the clock tree stage, after the trees
 are built and repaired and before the last detailed placement. The tree

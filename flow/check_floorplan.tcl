@@ -74,13 +74,7 @@ foreach row [$block getRows] {
 set utilization [expr {$row_area > 0 ? $start_area / $row_area : 0}]
 set utilization_detail [format "%.1f%% of %.0f um2 of rows (target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
   $row_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
-set utilization_met [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
-if {!$utilization_met && [info exists utilization_waived] && $utilization > $utilization_target
-    && $utilization <= $utilization_waived} {
-  puts [format "%-4s %-34s %s, waived up to %.1f%%" WAIVED utilization $utilization_detail [expr {100 * $utilization_waived}]]
-} else {
-  check utilization $utilization_met $utilization_detail
-}
+check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $utilization_detail
 
 # MACROS
 # Every bank has its signal pins along one long edge of its own outline. The
@@ -102,7 +96,8 @@ proc pin_edge {master} {
   return [expr {$count > 0 && $sum / $count < [$master getHeight] / 2.0 ? "bottom" : "top"}]
 }
 
-set halo [expr {round($macro_halo * $dbu)}]
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
 set band [expr {round($band_min_height * $dbu)}]
 set orientations {}
 foreach inst $macros {
@@ -152,10 +147,10 @@ check "macro rows face each other" [expr {[dict exists $orientations R0] && [dic
 set intrusions 0
 foreach inst $macros {
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
   foreach cell $cells {
     set cell_box [$cell getBBox]
     if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 && [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
@@ -169,7 +164,7 @@ foreach inst $macros {
     }
   }
 }
-check "macro halos" [expr {$intrusions == 0}] "$intrusions cells or rows within $macro_halo um of a macro"
+check "macro halos" [expr {$intrusions == 0}] "$intrusions cells or rows within $macro_halo_x um east or west or $macro_halo_y um north or south of a macro"
 
 # PINS
 # R0 puts the spine to the east, so every pin touches the east edge, in the

@@ -80,19 +80,21 @@ foreach name [concat $tables $jacobians] {
 }
 
 # HALOS
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
 
 # CHANNEL MOUTHS
 # Global placement pulls the crossbar and stage logic into the east ends of the
 # bands, where every bank's wires have to leave. Soft blockages keep the first
-# placement out of them, and repair may still use them.
-set column_east [expr {$east + $table_width}]
-foreach {low high} [list \
-    [expr {$bottom_row + $table_height + $macro_halo}] [expr {$top_row - $macro_halo}] \
-    [expr {$j1_row + $jacobian_height + $macro_halo}] [expr {$j0_row - $macro_halo}]] {
+# placement out of them, and repair may still use them. The stage band ends
+# at the Jacobian banks, west of the inverse-table column.
+set table_east [expr {$east + $table_width}]
+set jacobian_east [expr {$west + $jacobian_width}]
+foreach {mouth_x low high} [list \
+    $table_east [expr {$bottom_row + $table_height + $macro_halo_y}] [expr {$top_row - $macro_halo_y}] \
+    $jacobian_east [expr {$j1_row + $jacobian_height + $macro_halo_y}] [expr {$j0_row - $macro_halo_y}]] {
   set mouth [odb::dbBlockage_create $block \
-    [expr {round(($column_east - $mouth_depth) * $dbu)}] [expr {round($low * $dbu)}] \
-    [expr {round(($column_east + $mouth_width) * $dbu)}] [expr {round($high * $dbu)}]]
+    [expr {round(($mouth_x - $mouth_depth) * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round(($mouth_x + $mouth_width) * $dbu)}] [expr {round($high * $dbu)}]]
   $mouth setSoft
 }
 

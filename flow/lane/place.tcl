@@ -40,7 +40,7 @@ dict for {register banks} $register_owner {
 dict for {bank_name registers} $bank_registers {
   set bank [$block findInst $bank_name]
   set box [$bank getBBox]
-  set halo [expr {round($macro_halo * $dbu)}]
+  set halo [expr {round($macro_halo_y * $dbu)}]
   set depth [expr {round($bank_strip_depth * $dbu)}]
   if {[$bank getOrient] eq "MX"} {
     set low [expr {[$box yMax] + $halo}]

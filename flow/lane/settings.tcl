@@ -11,15 +11,13 @@ set site CoreSite
 set signal_layers Metal1-Metal5
 set utilization_target 0.62
 set utilization_tolerance 0.02
-# Release 2.0 keeps the frozen outline and adds the stage bypass, so the lane
-# starts placement at 64.2%, above the planned 62% +- 2. That miss is waived
-# up to this figure, and the check prints it as waived, not passed.
-set utilization_waived 0.645
 
 # MACROS
 set inverse_table_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set jacobian_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set macro_halo 10.0                     ;# rows are cut this far round every macro
+set macro_halo_x 10.0                   ;# rows are cut this far east and west of every macro
+set macro_halo_y 5.0                    ;# and this far north and south, in front of the pin edges
+set row_min_width 0.0                   ;# row pieces narrower than this are removed
 set macro_gap 20.0                      ;# between the two banks of a row, the only upright way past them
 set back_gap 10.0                       ;# between the backs of J1 and T0/T1
 set band_min_height 40.0                ;# free height that a pin edge must face
