@@ -582,21 +582,27 @@ rest on the SRAM's own slow Liberty with ideal clocks.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built on ``clk`` with clusters of at most eight sinks, because
-the library's fanout limit of 8 binds clocks too. The tree builder puts the
-six SRAM clock pins on a tree of their own, about 1 ns ahead of the
-registers. The four inverse-table banks are then taken off it:
+The tree is built on ``clk`` for the registers alone, with clusters of at
+most eight sinks, because the library's fanout limit of 8 binds clocks too.
+The six SRAM clock pins are taken off the clock net while it is built.
+With them on it, the tree builder gave them a branch of their own, about
+1 ns ahead of the registers, and delayed the whole register tree against
+them, by 0.55 ns more in the first trial of release 2.1 than in 2.0
+(runs/area.rst, "Clock tree").
 
-- For each bank the script finds its 32 capture flops (the registers on its
-  ``A_DOUT`` nets) and the net two buffer levels above their leaf buffers.
-- A ``sg13g2_buf_8`` on that net, placed between ``A_CLK`` and the capture
-  flops, drives ``A_CLK`` and four ``sg13g2_buf_4`` leaves of eight flops.
-- ``A_CLK`` is thus one leaf buffer ahead of its flops, which the read gains.
-  Tree buffers left without loads are removed.
+Each bank's ``A_CLK`` then gets a buffer of its own, of the same cell as a
+register leaf buffer and driven from the same net, placed halfway between
+that leaf and the pin, so that it arrives with the leaf's flops. For an
+inverse-table bank the leaf is the one that clocks most of its 32 capture
+flops (the registers on its ``A_DOUT`` nets), and for a Jacobian bank it is
+the nearest register leaf. Where the net above that leaf already drives
+eight loads, its driver is cloned. Until release 2.0 the inverse-table
+banks were clocked one buffer ahead of their capture flops, which gave the
+read about 0.2 ns, and their flops were moved onto leaves of their own. On
+the balanced tree of 2.1 that move made the capture flops the latest sinks
+of the lane and took the skew over its budget of 0.3 ns.
 
-The Jacobian clock pins stay on the early tree. Their reads keep about 2 ns
-and their address paths over 4 ns. After the tree the constraints are read
-again, so that the port budgets count from the tree's mean arrival, and
+After the tree the constraints are read again, so that the port budgets count from the tree's mean arrival, and
 setup and hold are repaired, hold with a margin of 0.1 ns into the SRAMs.
 No SRAM clock pin is gated, and the stage fails if a clock pin of an SRAM
 is reached through anything but buffers, or if the insertion passes 3.0 ns

@@ -9,16 +9,29 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
 # TREE
+# The tree is built for the registers alone, and the banks' clock pins join it
+# below. With the pins in it, the tree builder delayed the whole register tree
+# against them, although the pins are moved onto bank buffers afterwards.
+set clock_net [[$block findBTerm clk] getNet]
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    lappend bank_clock_pins $pin
+    $pin disconnect
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size
+foreach pin $bank_clock_pins {
+  $pin connect $clock_net
+}
 
-# BANK CLOCK BUFFERS
-# The tree puts the SRAM clock pins on a tree of their own, about 1 ns ahead
-# of the registers. Each inverse-table bank and its 32 capture flops are
-# moved onto one buffer at the bank's pins, with four leaf buffers of eight
-# flops, hung two levels above the flops' old leaves so that the flops keep
-# their latency. A_CLK sits one level above the flops and is clocked early
-# by one buffer, which the read gains.
+# BANK CLOCK PINS
+# Each bank's A_CLK gets a buffer of its own, of the same cell as a register
+# leaf buffer and driven from the same net, so that it arrives with that
+# leaf's flops: for an inverse-table bank the leaf of most of its capture
+# flops, for a Jacobian bank the nearest register leaf.
 proc centre {iterms} {
   set x 0.0
   set y 0.0
@@ -44,56 +57,26 @@ proc add_clock_buffer {master name input_net location} {
   return $net
 }
 
-proc driver_input_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  error "no driver on [$net getName]"
-}
-
-# A tree net may take a bank buffer only while it keeps at most the cluster
-# size of loads, counted after the leaves that the moves leave empty are
-# removed below. Where every such net is full, the best one's driver is
-# cloned, so that the bank keeps the same depth in the tree.
+# A tree net may take a bank's clock buffer only while it drives fewer loads
+# than the cluster size. Where every such net is full, the best one's driver
+# is cloned, so that the bank keeps the same depth in the tree.
 set banks [get_cells -filter "ref_name == $inverse_table_master"]
-set moved_pins {}
-foreach bank $banks {
-  foreach pin [bank_captures $bank] {
-    dict set moved_pins [[$block findITerm [get_full_name $pin]] getName] 1
-  }
-}
-foreach bank [get_cells -filter "ref_name == $inverse_table_master || ref_name == $jacobian_master"] {
-  dict set moved_pins [[[$block findInst [get_full_name $bank]] findITerm A_CLK] getName] 1
-}
 
-proc kept_loads {net} {
-  set kept 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [dict exists $::moved_pins [$iterm getName]]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match clkbuf* [$inst getName]] && [kept_loads [[$inst findITerm X] getNet]] == 0} {
-      continue
-    }
-    incr kept
-  }
-  return $kept
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
 }
 
 proc tap_with_room {nets} {
   foreach net $nets {
-    if {[kept_loads $net] < $::clock_cluster_size} {
+    if {[load_count $net] < $::clock_cluster_size} {
       return $net
     }
   }
   set tap [lindex $nets 0]
   set driver [driver_of $tap]
   set parent [[$driver findITerm A] getNet]
-  if {[kept_loads $parent] >= $::clock_cluster_size} {
-    error "no tree net with room for a bank buffer among [lmap net $nets {$net getName}] or above"
+  if {[load_count $parent] >= $::clock_cluster_size} {
+    error "no tree net with room for a bank clock buffer among [lmap net $nets {$net getName}] or above"
   }
   set clone [add_clock_buffer [[$driver getMaster] getName] [$tap getName]_clone $parent [$driver getLocation]]
   puts "[$tap getName] full, its driver cloned onto [$parent getName]"
@@ -109,51 +92,6 @@ proc driver_of {net} {
   error "no driver on [$net getName]"
 }
 
-set old_leaves {}
-set bank_nets {}
-foreach bank $banks {
-  set bank_inst [$block findInst [get_full_name $bank]]
-  set captures [lmap pin [bank_captures $bank] {$block findITerm [get_full_name $pin]}]
-  if {[llength $captures] != 32} {
-    error "[get_full_name $bank]: [llength $captures] capture flops, expected 32"
-  }
-
-  set taps {}
-  foreach iterm $captures {
-    lappend old_leaves [$iterm getNet]
-    dict incr taps [driver_input_net [driver_input_net [$iterm getNet]]]
-  }
-  set tap [tap_with_room [dict keys [lsort -stride 2 -index 1 -integer -decreasing $taps]]]
-
-  set name [string map {\\ {} [ _ ] {} . _} [get_full_name $bank]]_clock
-  set clock_pin [$bank_inst findITerm A_CLK]
-  lappend old_leaves [$clock_pin getNet]
-  lassign [centre [list $clock_pin]] pin_x pin_y
-  lassign [centre $captures] flops_x flops_y
-  set bank_net [add_clock_buffer $bank_clock_buffer $name $tap \
-    [list [expr {($pin_x + $flops_x) / 2}] [expr {($pin_y + $flops_y) / 2}]]]
-  $clock_pin disconnect
-  $clock_pin connect $bank_net
-
-  set located [lsort -integer -index 1 [lmap iterm $captures {list $iterm [lindex [centre [list $iterm]] 0]}]]
-  for {set group 0} {$group < 4} {incr group} {
-    set pins [lmap entry [lrange $located [expr {$group * 8}] [expr {$group * 8 + 7}]] {lindex $entry 0}]
-    set leaf_net [add_clock_buffer $bank_leaf_buffer ${name}_leaf$group $bank_net [centre $pins]]
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-  }
-  puts "bank [get_full_name $bank]: A_CLK and 32 capture flops on $name, fed from [$tap getName]"
-  lappend bank_nets $bank_net
-}
-
-# JACOBIAN CLOCK PINS
-# The tree leaves the Jacobian banks' A_CLK on the early SRAM branch, about
-# 1 ns ahead of the registers, which spends the unit's skew budget. Each is
-# moved onto a buffer of its own, driven from the same net as the nearest
-# register leaf buffer and of the same cell, so that it arrives with that
-# leaf's flops.
 proc buffered_from_port {net} {
   while {[$net getBTermCount] == 0} {
     set driver ""
@@ -183,7 +121,7 @@ foreach inst [$block getInsts] {
   }
   set output [[$inst findITerm X] getNet]
   set input [[$inst findITerm A] getNet]
-  if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK" || $input in $bank_nets} {
+  if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue
   }
   set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
@@ -193,52 +131,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach bank [get_cells -filter "ref_name == $jacobian_master"] {
+foreach bank [get_cells -filter "ref_name == $inverse_table_master || ref_name == $jacobian_master"] {
   set clock_pin [[$block findInst [get_full_name $bank]] findITerm A_CLK]
   lassign [centre [list $clock_pin]] pin_x pin_y
-  set by_distance {}
-  foreach leaf $register_leaves {
-    lassign [$leaf getLocation] x y
-    lappend by_distance [list $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  if {[get_property $bank ref_name] eq $inverse_table_master} {
+    set captures [lmap pin [bank_captures $bank] {$block findITerm [get_full_name $pin]}]
+    if {[llength $captures] != 32} {
+      error "[get_full_name $bank]: [llength $captures] capture flops, expected 32"
+    }
+    set counts {}
+    foreach iterm $captures {
+      dict incr counts [driver_of [$iterm getNet]]
+    }
+    set leaves [dict keys [lsort -stride 2 -index 1 -integer -decreasing $counts]]
+  } else {
+    set by_distance {}
+    foreach leaf $register_leaves {
+      lassign [$leaf getLocation] x y
+      lappend by_distance [list $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    set leaves [lmap entry [lsort -integer -index 1 $by_distance] {lindex $entry 0}]
   }
-  set by_distance [lsort -integer -index 1 $by_distance]
-  set tap [tap_with_room [lmap entry $by_distance {[[lindex $entry 0] findITerm A] getNet}]]
-  foreach entry $by_distance {
-    lassign $entry nearest best
-    if {[[$nearest findITerm A] getNet] eq $tap} {
+  set tap [tap_with_room [lmap leaf $leaves {[$leaf findITerm A] getNet}]]
+  set nearest [lindex $leaves 0]
+  foreach leaf $leaves {
+    if {[[$leaf findITerm A] getNet] eq $tap} {
+      set nearest $leaf
       break
     }
   }
   set name [string map {\\ {} [ _ ] {} . _} [get_full_name $bank]]_clock
-  lappend old_leaves [$clock_pin getNet]
   lassign [$nearest getLocation] leaf_x leaf_y
   set bank_net [add_clock_buffer [[$nearest getMaster] getName] $name $tap \
     [list [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]]]
   $clock_pin disconnect
   $clock_pin connect $bank_net
-  puts [format "bank %s: A_CLK on %s, fed from %s beside leaf %s, %.0f um away" [get_full_name $bank] $name \
-    [$tap getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  puts [format "bank %s: A_CLK on %s, fed from %s beside leaf %s, %.0f um from the pin" [get_full_name $bank] \
+    $name [$tap getName] [$nearest getName] [expr {(abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)) / double($dbu)}]]
 }
 
-# Tree buffers left without loads are removed, from the leaves up.
-set removed 0
-set nets [lsort -unique $old_leaves]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    if {[$net getITermCount] != 1 || [$net getBTermCount] != 0} {
-      continue
-    }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    set input [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    lappend next $input
-    incr removed
-  }
-  set nets [lsort -unique $next]
-}
-puts "clock buffers left without loads and removed: $removed"
 detailed_placement
 
 # CONSTRAINTS ON THE TREE

@@ -76,8 +76,6 @@ set spare_tie_fanout 8                  ;# the library's fanout limit
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                ;# the library's fanout limit binds clocks too
-set bank_clock_buffer sg13g2_buf_8
-set bank_leaf_buffer sg13g2_buf_4
 set bank_skew_limit 0.25
 set lane_insertion_limit 3.0
 set lane_skew_limit 0.3                 ;# of the 0.7 over both levels, the rest is the top's
