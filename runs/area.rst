@@ -100,3 +100,116 @@ Candidates
      - the default goal is balanced, and module paths are kept
      - -667 um2 (area goal) and -1,024 um2 (no borders) in trial syntheses
      - module paths are what both breakdowns read
+
+Trials
+------
+
+Each trial ran the lane flow from synthesis to global routing in a clone of
+its own, and the ones that reached a clean global route went on to routing,
+the flow's checks and ``signoff run --only slack,electrical`` (lane) or
+``--only slack,electrical,clocks`` (top). Figures are at the start of
+placement, at global route and, where reached, from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``area-1``
+     - halo of 5 um north and south; synthesis at the highest effort;
+       index bits from the bins register
+     - 61.3% of 522,816 um2 of rows (cells 320,715 um2); global route left
+       two edges over capacity at the north-east corner of J1 (29 of 27
+       tracks), 113% at its worst
+   * - ``area-1b``
+     - as ``area-1``, with 5 um east and west too and the gap slivers
+       removed (rows narrower than 12 um)
+     - 61.0% of 526,116 um2; one edge over at the same corner, 112%;
+       dropped, since it gives 0.3 points where none are needed and puts
+       logic against the banks beside the mouths
+   * - ``area-2``
+     - ``area-1`` with the stage band's mouth blockage at the east end of
+       the Jacobian banks
+     - global route clean, 103% at its worst; lane routed clean, setup
+       +0.618 ns and hold +0.095 ns at sign-off; but the lane's clock
+       insertion rose from 1.525 to 2.072 ns (next section), and the top's
+       flow timing missed a test-mode budget path by 0.18 ns
+   * - ``area-3``
+     - ``area-2`` with the SRAM clock pins off the net while the tree is
+       built, the 2.0 bank leaves kept
+     - insertion 1.270 ns, skew 0.273 ns; global route left two edges one
+       track over in the mouth of the gap between T0 and T1
+   * - ``area-3b``
+     - ``area-3`` with soft blockages at the gap mouths
+     - skew 0.348 ns, over the lane's budget of 0.3 ns: the capture flops
+       of T0 and T2, moved onto bank leaves fed from one shared net, came
+       out as the latest sinks (1.297 ns)
+   * - ``area-3c``
+     - A_CLK of each inverse-table bank put straight on the net above its
+       capture flops' leaves, the flops left on the tree
+     - skew 0.296 ns with the gap blockages and one edge one track over at
+       J1's corner; skew 0.323 ns without them and a clean global route
+   * - ``area-4``
+     - each bank's A_CLK on a buffer of its own beside a register leaf; no
+       gap blockages
+     - insertion 1.270 ns, skew 0.101 ns at the clock tree stage; global
+       route clean (104%); lane routed clean, setup +0.563 ns and hold
+       +0.069 ns at sign-off; top routed clean, setup +0.661 ns and hold
+       +0.072 ns at sign-off, clocks passed; taken
+
+Two more trials of the bank gap were dropped after one run each. A region
+adjustment of 0 on Metal2 in the gaps gave four edges over instead of two,
+since it only cuts capacity. A gap of 24 um in place of 20 stopped the
+clock tree stage, because repair had put a buffer on one of T2's data
+outputs, so the bank had 31 capture flops in place of 32. One top trial
+was built before the lane's fast timing view had been written, so the top
+took the slow view for hold, added 220 hold buffers and overflowed in the
+spine. That was an error in the order of the run, not a result of the
+design, and the top was built again after the lane's views.
+
+Clock tree
+----------
+
+The first trial with the narrower halos (``area-2``) routed clean, but its
+lane tree came out 0.55 ns later than in 2.0 at every register (insertion
+2.072 ns against 1.525). The tree builder had given the six SRAM clock pins
+a branch of their own and delayed the whole register tree behind them:
+the root buffer stood at the clock pin and drove a single buffer 700 um
+west, and the tree only branched three levels down. The same happened with
+the 2.0 synthesis (2.054 ns, and skew 0.334 ns, over budget) and, less,
+with the 2.0 halos (1.820 ns). At the top the lane's later flops delay the
+top's own tree (latest lane flop 3.047 ns against 2.525), and the
+budget of ``test_mode`` into the bus registers, which the flow times with
+``test_mode`` free, missed by 0.18 ns.
+
+The tree is now built without the SRAM clock pins (``area-3`` on), which
+gave a tree of seven levels with 101 ps of skew of its own. The 2.0 way of
+hanging the inverse-table banks then moved their capture flops onto leaves
+fed from a shared net far up the shallower tree, which made them the
+latest sinks (``area-3b``), and putting A_CLK straight on the net above
+the flops' leaves kept it a buffer early, which left the skew at the edge
+of its budget (``area-3c``). Each bank's A_CLK now gets a buffer of its own
+beside a register leaf, as the Jacobian banks already did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - ``release-2.0``
+     - ``area-4``
+   * - Register insertion after routing
+     - 1.357 to 1.558 ns
+     - 1.149 to 1.335 ns
+   * - Register skew after routing
+     - 0.201 ns
+     - 0.185 ns
+   * - Worst inverse-table read, flow timing after routing
+     - +0.859 ns
+     - +0.637 ns
+   * - Latest lane flop against latest top flop, at the top's tree
+     - 2.525 against 1.635 ns
+     - 2.290 against 1.630 ns
+
+The cost is the inverse-table read: A_CLK is no longer a buffer ahead of
+the capture flops, and the read keeps 0.64 ns in place of 0.86 ns.

@@ -75,3 +75,13 @@ release-2.0,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make rele
 signoff-2.0,2026-12-23,both,signoff,23925,356364,0.597,0.000,0.072,0,0,make signoff in a second fresh clone of c61a85a with an empty build folder and an empty HOME; 83 min 53 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.0
 ci-2.0b,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 223ba2b (the release records) with an empty HOME: ci 19 passed and 0 failed in 10 min 34 s
 ci-2.0c,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of a44a8f7 (the pending row of the lane utilization) with an empty HOME: ci 19 passed and 0 failed in 8 min 42 s
+area-1,2026-12-23,lane,grt,20557,320715,0.660,0.000,0.100,2,,halo 5 um north and south; synthesis at the highest effort; index bits from the bins register; 61.3% of 522816 um2 of rows; figures after the tree; two edges over at J1's north-east corner (113%); runs/area.rst
+area-1b,2026-12-23,lane,grt,20557,320715,0.670,0.000,0.100,1,,area-1 with 5 um east and west and the gap slivers removed; 61.0% of 526116 um2; one edge over at J1's corner (112%); dropped
+area-2,2026-12-23,both,signoff-timing,20557,320715,0.618,0.000,0.095,0,0,area-1 with the stage band's mouth blockage at the Jacobian banks' east end; lane insertion 2.072 ns; top flow timing -0.180 ns on a test_mode budget path; top sign-off setup +1.029 hold +0.048 ns
+area-2c,2026-12-23,lane,cts,20557,,,,,,,area-2 with the 2.0 halos of 10 um: lane insertion 1.820 ns
+area-2d,2026-12-23,lane,cts,20840,,,,,,,area-2 with the 2.0 synthesis and RTL: lane insertion 2.054 ns and skew 0.334 ns; the clock tree stage failed its budget
+area-3,2026-12-23,lane,grt,20557,320715,0.700,0.000,0.100,2,,SRAM clock pins off the net while the tree is built; insertion 1.270 ns, skew 0.273 ns; two edges one track over in the mouth of the gap between T0 and T1
+area-3b,2026-12-23,lane,cts,20557,320715,,,,,,area-3 with soft blockages at the gap mouths; skew 0.348 ns over the budget of 0.3 ns; the clock tree stage failed
+area-3c,2026-12-23,lane,grt,20557,320715,0.620,0.000,0.100,1,,A_CLK straight on the net above the capture flops' leaves; skew 0.296 ns; one edge over at J1's corner with the gap blockages; without them a clean global route but skew 0.323 ns
+area-4,2026-12-23,both,signoff-timing,20557,320715,0.563,0.000,0.069,0,0,each bank's A_CLK on its own buffer beside a register leaf; insertion 1.270 ns and skew 0.101 ns at the tree stage; lane and top routed clean; top sign-off setup +0.661 hold +0.072 ns; taken
+ci-area,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of e73e487 (the area and clock tree changes) with an empty HOME: ci 19 passed and 0 failed in 14 min 31 s; the same six mutant survivors as 2.0
