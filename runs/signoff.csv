@@ -2,33 +2,33 @@ name,figure,value
 bdu_lane,bench_rays_per_cycle,2
 bdu_lane,bench_window_end_ns,351764
 bdu_lane,bench_window_start_ns,335764
-bdu_lane,cell_area_um2,356364
+bdu_lane,cell_area_um2,353525
 bdu_lane,core_area_um2,1.07613e+06
 bdu_lane,die_area_um2,1.10814e+06
 bdu_lane,excepted_endpoints,258
 bdu_lane,exceptions,6
-bdu_lane,hold_slack_ns,0.088114
+bdu_lane,hold_slack_ns,0.069453
 bdu_lane,max_delays_ns,8
 bdu_lane,period_ns,8
-bdu_lane,power_mw,55.2077
-bdu_lane,setup_slack_ns,0.596955
-bdu_lane,synth_cells,20840
-bdu_lane,timed_endpoints,9986
-bdu_lane,wire_length_um,1.17809e+06
+bdu_lane,power_mw,54.8638
+bdu_lane,setup_slack_ns,0.56311
+bdu_lane,synth_cells,20557
+bdu_lane,timed_endpoints,9954
+bdu_lane,wire_length_um,1.19343e+06
 bdu_top,bench_rays_per_cycle,2
 bdu_top,bench_window_end_ns,351764
 bdu_top,bench_window_start_ns,335764
-bdu_top,cell_area_um2,70507.6
+bdu_top,cell_area_um2,69977.8
 bdu_top,core_area_um2,4.93627e+06
 bdu_top,die_area_um2,4.93627e+06
 bdu_top,die_aspect,1.33346
 bdu_top,excepted_endpoints,924
 bdu_top,exceptions,10
-bdu_top,hold_slack_ns,0.069716
+bdu_top,hold_slack_ns,0.07233
 bdu_top,max_delays_ns,8
 bdu_top,period_ns,8
-bdu_top,power_mw,228.141
-bdu_top,setup_slack_ns,1.39481
-bdu_top,synth_cells,1942
+bdu_top,power_mw,226.773
+bdu_top,setup_slack_ns,0.660715
+bdu_top,synth_cells,1945
 bdu_top,timed_endpoints,4052
-bdu_top,wire_length_um,678114
+bdu_top,wire_length_um,700696
