@@ -611,7 +611,8 @@ or a bank is clocked more than 0.25 ns after its flops.
 Insertion and skew are taken midway between early and late arrival, that
 is without derate. The bank figure is the late ``A_CLK`` less the earliest
 capture flop, with derate, and is negative when the bank is early. Figures
-are those of the routed lane with extracted wires.
+are those of the routed lane of release 2.1 (run ``release-2.1``) with
+extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -620,26 +621,26 @@ are those of the routed lane with extracted wires.
      - Slow
      - Fast
    * - Register insertion (ns)
-     - 1.422 to 1.587
-     - 0.599 to 0.670
+     - 1.149 to 1.335
+     - 0.451 to 0.528
    * - Register skew (ns)
-     - 0.165
-     - 0.071
+     - 0.185
+     - 0.077
    * - T0 ``A_CLK`` less capture flops (ns)
-     - -0.038
-     - -0.016
+     - +0.149
+     - +0.062
    * - T1
-     - -0.043
-     - -0.018
+     - +0.113
+     - +0.048
    * - T2
-     - -0.035
-     - -0.015
+     - +0.098
+     - +0.043
    * - T3
-     - -0.035
-     - -0.015
-   * - J0 and J1 ``A_CLK`` (ns)
-     - 0.45 to 0.60
-     - 0.20 to 0.26
+     - +0.139
+     - +0.050
+   * - ``A_CLK`` of the six banks (ns)
+     - 1.17 to 1.35
+     - 0.45 to 0.52
 
 Routing
 ~~~~~~~
@@ -748,19 +749,22 @@ Being added after stitching also keeps every spare flop out of the chains.
      - Share of the final cells
      - Farthest row point
    * - ``bdu_lane``
-     - 19
-     - 171
-     - 0.7% of 23,925
-     - 139.1 um
+     - 23
+     - 207
+     - 0.9% of 23,686
+     - 141.4 um
    * - ``bdu_top``
-     - 32
-     - 288
-     - 7.5% of 3,862
-     - 148.0 um
+     - 31
+     - 279
+     - 7.3% of 3,820
+     - 135.5 um
 
-The figures are those of release 2.0 (run ``release-2.0``). In release 1.0
-the lane had 23,782 cells and reached 143.1 um, and the top 31 groups in
-3,796 cells.
+The figures are those of release 2.1 (run ``release-2.1``). The lane has
+four groups more than in 2.0 (19 groups, 139.1 um). The grid and the reach
+rule are the same, and the rows are those of the narrower halos. In release
+2.0 the top had 32 groups in 3,862 cells and reached 148.0 um, one of them
+added after placement, and in release 1.0 the lane had 23,782 cells and
+reached 143.1 um, and the top 31 groups in 3,796 cells.
 
 The lane's share is near the usual 1%. The top's is far above it, because
 its cells are few and spread over a spine of 0.415 mm2 and two channels of

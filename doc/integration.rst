@@ -8,21 +8,23 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-The hand-off is release 2.0, revision 2 of the unit built from RTL at both
-levels (Glaslyn-BDU plan, section "Revisions"). Its ports, registers,
-function, latency, clocks, budgets, pins and outline are those of release
-1.1, so the chip's floorplan does not change. ``make check-ports`` compares
-every pin's layer, shape and place and the outline with the 1.1 abstract
-and finds them equal. The cells, their places, the clock tree and the
-wiring are new, and so are the lanes' layouts.
+The hand-off is release 2.1, revision 2 of the unit built from RTL at both
+levels (Glaslyn-BDU plan, section "Revisions"), with the lane area of
+release 2.0 taken back (run record "Lane area at the start of placement").
+Its ports, registers, function, latency, clocks, budgets, pins and outline
+are those of release 1.1, so the chip's floorplan does not change. ``make
+check-ports`` compares every pin's layer, shape and place and the outline
+with the 1.1 abstract and finds them equal. The cells, their places, the
+clock tree and the wiring are new, and so are the lanes' layouts.
 
 Every figure names the run that gave it, by its name in the run table. The
-figures of the table below come from the run ``release-2.0`` (run record
-"Release run of 2.0"), in which ``make release`` rebuilt both levels, signed
+figures of the table below come from the run ``release-2.1`` (run record
+"Release run of 2.1"), in which ``make release`` rebuilt both levels, signed
 them off at the release bars and built the hand-off, budgets and scan
 description included. Unless another run is named, every other figure in
 these notes comes from the release run ``release-1.0`` (run record "Release
-run of 1.0") and is of the 1.0 top. The table shows how far 2.0 moved each.
+run of 1.0") and is of the 1.0 top. The table shows how far 2.0 and 2.1
+moved each.
 
 .. list-table::
    :header-rows: 1
@@ -30,30 +32,39 @@ run of 1.0") and is of the 1.0 top. The table shows how far 2.0 moved each.
    * - Figure
      - ``release-1.1``
      - ``release-2.0``
+     - ``release-2.1``
    * - sign-off setup and hold slack of the top, func
      - +1.069 ns, +0.112 ns
      - +1.395 ns, +0.070 ns
+     - +0.661 ns, +0.072 ns
    * - flat timing, func, setup slow and hold fast
      - +0.633 ns, +0.082 ns
      - +0.597 ns, +0.072 ns
+     - +0.563 ns, +0.072 ns
    * - flat timing, shift, setup slow and hold fast
      - +4.047 ns, +0.098 ns
      - +4.787 ns, +0.072 ns
+     - +3.504 ns, +0.072 ns
    * - clock insertion and skew over both levels
      - 2.427 ns, 0.228/0.097 ns
      - 2.367 ns, 0.309/0.130 ns
+     - 2.141 ns, 0.200/0.088 ns
    * - top to lane clock pin, slow corner
      - 0.813 to 0.814 ns (``release-1.0``)
      - 0.823 to 0.829 ns
+     - 0.853 to 0.864 ns
    * - static IR drop, lane and top
      - 0.065% + 0.233%
      - 0.073% + 0.268%
+     - 0.074% + 0.711%
    * - power on the workload, typical corner
      - 258.37 mW
      - 228.14 mW
+     - 226.77 mW
    * - scan flops on the 18 chains
      - 9,301
      - 9,841
+     - 9,809
 
 Hand-off
 --------

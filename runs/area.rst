@@ -213,3 +213,70 @@ beside a register leaf, as the Jacobian banks already did.
 
 The cost is the inverse-table read: A_CLK is no longer a buffer ahead of
 the capture flops, and the read keeps 0.64 ns in place of 0.86 ns.
+
+Release 2.1
+-----------
+
+Release 2.1 (run ``release-2.1``, commit 98d0313) starts the lane at
+320,715 um2 of cells on 522,816 um2 of rows, 61.34%. Its tables beside
+those of 2.0 were written from the release run's build folder by::
+
+   python3 flow/area_breakdown.py --lane /var/cache/glaslyn-rel21/bdu_lane \
+     --name release-2.1 --commit 98d0313 --before /var/cache/glaslyn-rel20b/bdu_lane \
+     --before-name release-2.0 --output runs/area/compare_lane.rst
+
+and ``area/release_2_1_lane.rst`` holds 2.1 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimate
+     - Measured
+     - Cost
+   * - Halo of 5 um north and south
+     - +12,500 um2 of rows
+     - +19,325 um2 of rows; two rows were gained where a bank's edge falls
+       inside a row, one where it lies on a row edge
+     - the stage band's mouth reached 113% at global route, which the
+       moved mouth blockage cured
+   * - Stage band's mouth blockage at the Jacobian banks
+     - no area
+     - global route clean, 104% at its worst (103% in 2.0)
+     - none seen
+   * - Synthesis at the highest effort and the index bits
+     - -2,222 um2 and -508 um2
+     - -2,542 um2 of cells at scan size together, 8 flops fewer; the
+       arithmetic lost 2,020 um2 and the inserted buffers 452 um2
+     - three minutes a lane synthesis; 0.006 ns of slack left by the
+       synthesis estimate, against 0.14 ns
+   * - Clock tree for the registers alone, bank clocks on leaves
+     - no area
+     - insertion 1.270 ns at the tree stage, against 1.525 ns
+     - the inverse-table read keeps +0.64 ns, against +0.86 ns
+
+.. include:: area/compare_lane.rst
+
+Power fell with the area. The lane draws 54.86 mW on the workload against
+55.21 mW, and the unit 226.77 mW against 228.14 mW. Of the lane's 0.34 mW,
+0.24 mW are the SRAM clock buffers that 2.0 added for the inverse-table
+banks' capture flops, 0.11 mW the tree's own buffers and 0.11 mW repair
+buffers, against 0.20 mW more in the registers' data pins. The tables are
+in ``power/compare_lane_2_1.rst``, written by ``flow/power_breakdown.py
+--before`` from the sign-off runs of ``release-2.0`` and ``release-2.1``.
+
+Not taken
+---------
+
+- Halos of 5 um east and west (``area-1b``) would give 0.3 points more,
+  which the target does not need, and put logic against the banks beside
+  the band mouths, where ``area-1b`` overflowed.
+- The bank address flops that synthesis found equal (21 of them) stay one
+  set to a bank, in each bank's pin strip, where the read and address paths
+  are short.
+- The bypassed thicknesses stay in their own registers. Their sharing with
+  the bins' side registers left a Metal3 edge at 107% in its 2.0 trial and
+  was not tried again, since the rows gave the figure.
+- Synthesis for area (-667 um2) gave less than the highest effort, and
+  synthesis without module borders (-1,024 um2) would lose the module paths
+  that both breakdowns read.

@@ -85,3 +85,6 @@ area-3b,2026-12-23,lane,cts,20557,320715,,,,,,area-3 with soft blockages at the 
 area-3c,2026-12-23,lane,grt,20557,320715,0.620,0.000,0.100,1,,A_CLK straight on the net above the capture flops' leaves; skew 0.296 ns; one edge over at J1's corner with the gap blockages; without them a clean global route but skew 0.323 ns
 area-4,2026-12-23,both,signoff-timing,20557,320715,0.563,0.000,0.069,0,0,each bank's A_CLK on its own buffer beside a register leaf; insertion 1.270 ns and skew 0.101 ns at the tree stage; lane and top routed clean; top sign-off setup +0.661 hold +0.072 ns; taken
 ci-area,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of e73e487 (the area and clock tree changes) with an empty HOME: ci 19 passed and 0 failed in 14 min 31 s; the same six mutant survivors as 2.0
+record-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make signoff SIGNOFF_FLAGS=--record in the working folder on e73e487; 84 min; exit 0; SIGNOFF PASS lane 29 and top 30 with the record written; every own check passed; wrote the runs/signoff.csv of 98d0313
+release-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make release in a fresh clone of 98d0313 with an empty build folder and an empty HOME; 69 min 6 s; exit 0; SIGNOFF PASS lane 30 and top 31 at the release bars; unit 226.77 mW against the goal of 240; every own check passed; lane start utilization 61.3%; runs/release_2_1.rst
+signoff-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make signoff in a second fresh clone of 98d0313 with an empty build folder and an empty HOME; 74 min 6 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.1

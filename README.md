@@ -11,6 +11,95 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
+## Release 2.1
+
+Release 2.1 takes back the lane area that the stage bypass of 2.0 added.
+Its lanes start placement at 61.3% of their rows, within the planned
+62% +- 2 and under the 62.5% of release 1.0, where 2.0 started at 64.2% and
+printed the miss as waived. The function, the outlines, the top's ports and
+every other target are those of 2.0, and the unit draws 226.77 mW on the
+workload, against 228.14 mW in 2.0 and the goal of 240 mW. runs/area.rst
+breaks the lane's start area down for 2.0 and 2.1 and gives every change
+with its estimate, its measured gain and its cost.
+
+- The halo in front of each bank's pin edge and back is 5 um in place of
+  10, which adds 19,325 um2 of rows. Every bank's pins are Metal2 squares on
+  that edge, and their wires leave upward over the first row. East and west
+  the halo stays at 10 um, which keeps the gaps between banks free of rows.
+- The stage band's mouth blockage stands at the east end of the Jacobian
+  banks, where the band's wires leave it, and no longer 69 um further east.
+- Synthesis builds the lane at its highest effort, and the cell indices
+  take their upper bits from the bins register, which held them twice.
+  Together these take 2,542 um2 of cells off, and 8 flops.
+- The lane's clock tree is built for the registers alone, and each bank's
+  clock pin then gets a buffer of its own beside a register leaf. With the
+  SRAM clock pins in the tree, the builder had delayed the whole register
+  tree by 0.55 ns in the first trial. The lane's insertion is now 1.27 ns
+  at the clock tree stage, against 1.53 ns in 2.0. The inverse-table read
+  keeps 0.64 ns in place of 0.86 ns, since the bank's clock no longer runs
+  a buffer ahead of its capture flops.
+- Spare reach is measured from each group's centre, and the top no longer
+  adds a group after placement.
+
+Release 2.1 is commit 98d0313, which its release run built. In the
+run `release-2.1` (runs/release_2_1.rst), `make release` in a fresh clone
+with an empty build folder and an empty HOME gave `SIGNOFF PASS` at the
+release bars for the lane (30 passed) and the top (31 passed, the power
+goal among them), and every check of ours passed (69 min 6 s, exit 0).
+`make signoff` in a second fresh clone of the same commit (run
+`signoff-2.1`) gave the same verdicts and figures, with the lane's extra DRC
+rules included, and the same GDS bytes. The commits after 98d0313
+hold only the records of these runs.
+
+Timing figures are at the slow corner (1.08 V, 125 C) for setup and the fast
+corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
+2.1 column comes from `release-2.1` and the 2.0 column from `release-2.0`.
+
+| Target | Limit | 2.0 | 2.1 | Source |
+|---|---|---|---|---|
+| Lane utilization at the start of placement | 62% +- 2, at most 62.5% for 2.1 | 64.2% of 503,491 um2, printed as waived | 61.3% of 522,816 um2 (320,715 um2 of cells) | `make check-floorplan-lane`, runs/area.rst |
+| Unit power, workload, typical corner | at most 240 mW | 228.14 mW | 226.77 mW | top sign-off (goals, power) |
+| Lane power, the same | recorded | 55.21 mW, 25.56 mW in the SRAMs | 54.86 mW, 25.56 mW in the SRAMs | lane sign-off (power) |
+| Main clock `clk`, setup | 8.0 ns, 0.24 ns uncertainty | +0.597 ns lane, +1.395 ns top, +0.597 ns flat | +0.563 ns lane, +0.661 ns top, +0.563 ns flat | sign-off runs, `make flat-timing-top` |
+| Main clock, hold | 0.05 ns uncertainty | +0.088 ns lane, +0.070 ns top, +0.072 ns flat | +0.069 ns lane, +0.072 ns top, +0.072 ns flat | the same |
+| Fabric clock `hclk` | 20.0 ns, 0.40 ns uncertainty | met | met in every mode and corner | top sign-off (slack) |
+| Scan shift mode | 40 ns | setup +4.787 ns, hold +0.072 ns flat | setup +3.504 ns, hold +0.072 ns flat | `make flat-timing-top` |
+| Port budgets | in 3.2 ns, out 4.0 ns, AHB-Lite 9.0 ns | met | met | top sign-off (sdc, slack) |
+| Insertion | 5.1 ns | 2.367 ns | 2.141 ns | `make clock-check-top` |
+| Skew over both levels, without derate | 0.7 ns | 0.309 ns slow, 0.130 ns fast | 0.200 ns slow, 0.088 ns fast | `make clock-check-top` |
+| Bank `A_CLK` to capture flops, with derate | 0.25 ns | 0.208 ns | 0.173 ns | `make clock-check-top` |
+| Static IR drop | 3% (lane 2.0%, top 1.0%) | 0.073% + 0.268% = 0.341% | 0.074% + 0.711% = 0.785% | `make check-currents` |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 at both levels | the same | sign-off routing check |
+| Throughput | 2.0 rays per cycle | 2.000 | 2.000 | testbench workload run |
+| Outlines | lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um | met | the same, within the die-area goals | sign-off goals |
+| Top ports and outline | equal to the 1.1 abstract | 295 pins, 368 pin shapes and the outline equal | the same | `make check-ports` |
+| Function | locked testbench at both levels | every bench run passes on RTL and netlists | the same (15 items at the lane, 16 at the top), latency and order unchanged | sign-off bench, gatesim, equiv |
+| Scan | 18 chains | 9,841 flops | 9,809 flops, every chain shifts | `make scan-shift` |
+| Antennas across the lane edge | ratio up to 220 may stand | no marker | no marker | `make antenna-top` |
+| Spare cells within reach | about 150 um | 139.1 um lane (19 groups), 148.0 um top (32 groups) | 141.4 um lane (23 groups), 135.5 um top (31 groups) | `make check-spares-lane`, `make check-spares-top` |
+| Router violations, DRC, LVS | none, at the release bars | 0 at both levels | 0 at both levels | release sign-off |
+
+Setup slack moved as follows. The lane's sign-off setup fell from +0.597 to
++0.563 ns, and the inverse-table read, the lane's tightest path by design,
+from +0.86 to +0.64 ns in the flow's own timing, because its bank clock no
+longer runs a buffer ahead. The top's own worst setup path now runs from an
+ingress register to the 32-bit input-flagged counter of the register block
+(+0.661 ns, against +1.395 ns on the accepted counter in 2.0). The top's
+RTL and constraints did not change, but its synthesis reads the lane's
+timing views, so its netlist (1,945 cells against 1,942) and layout are
+new. The shift mode's worst setup, from `rst_n` to the enable flop at T0's
+pins at the far end of a lane, fell from +4.787 to +3.504 ns, against a
+bound of 8 ns. The top's IR drop rose from 0.268% to 0.711% of its 1%
+share: one Metal1 rail at y = 948.78 um, where the egress port buffers stand
+at the east edge of the spine, now carries 251 uW of cells against 183 uW
+in 2.0, and its worst point drops 8.53 mV against 3.21 mV. The grid is the
+same.
+
+The lane synthesizes to 20,557 cells with 2,285 flops (20,840 and 2,293 in
+2.0), and the top to 1,945 cells. The hand-off views of 2.1 come from
+`make handoff` in the release run. Their model check passed with 874 arcs
+in each func view and 910 in each shift view, 0 off.
+
 ## Release 2.0
 
 Release 2.0 builds revision 2 of the unit (doc/plan.rst, "Revisions") from
@@ -193,6 +282,14 @@ that the same database gives the same bytes (the lane and top GDS of
 bench in CI with its own expected results and Jacobian read counts; the
 lane's extra DRC rules on the released lane GDS, in `signoff-2.0`.
 
+Closed for 2.1: the lane's start utilization at 61.3% with no waiver (the
+floorplan check holds it to 62% +- 2 and `signoff/pending` is empty again),
+with a breakdown of the lane's area by unit, class and rows for 2.0 and 2.1
+(runs/area.rst); spare reach measured from each group's centre, so that the
+top needs no group added after placement; one netlist reader for the power
+breakdown and the scan chain tracer (`flow/netlist.py`), with the same
+tables and chains byte for byte.
+
 Open:
 
 - Metal density was not checked (sign-off prints "density was not checked"),
@@ -211,12 +308,17 @@ Open:
 - The release bars leave the kit's extra DRC rules out of the lane, which
   has over 10,000 cells. They passed on the same lane GDS, equal byte for
   byte, in `signoff-2.0`, not in the release run.
-- The lane starts placement at 64.2% of its rows, above the planned 62% +- 2
-  of the requirements, because release 2.0 keeps the frozen outline and adds
-  the stage bypass. The floorplan check prints the miss as waived up to
-  64.5% (doc/floorplan.rst, "Outline"). Sharing the bins' side registers
-  with the bypassed thicknesses would give 63.7%, but its trial layout left
-  one global-route edge at 107%, so it was not taken.
+- The inverse-table read keeps +0.64 ns in the flow's timing after routing,
+  against +0.86 ns in 2.0, because the banks' clock pins are no longer
+  clocked a buffer ahead of their capture flops (runs/area.rst, "Clock
+  tree").
+- The top's IR drop is 0.711% of its 1% share, against 0.268% in 2.0, at one
+  Metal1 rail beside the egress port buffers at the east edge of the spine.
+  The grid did not change; the rail carries more of the buffers.
+- Two area candidates were not taken (runs/area.rst): sharing the bank
+  address flops that hold equal values, which would take them out of their
+  banks' pin strips, and carrying the bypassed thicknesses in the bins' side
+  registers, whose 2.0 trial left a Metal3 edge at 107%.
 - The other power candidates of runs/power.rst (idle registers clocked on
   every cycle, the clock tree's buffer sizes, repair margins) were estimated
   and not taken. The power figure rests on activity without glitches, as
