@@ -46,7 +46,7 @@ where the folder is the build folder of run ``release-2.0``.
 
 What the breakdown shows:
 
-- Flops are 45% of the cell area (2,293 at 63.50 um2 each), and the
+- Flops are 45% of the cell area (2,293 of them, 2,264 at 63.50 um2), and the
   arithmetic 49%. The interpolator alone is 38.7%, of which 105,000 um2 is
   its multipliers and adders.
 - The lane's own registers (reset and control, 30,048 um2 of flops) are
@@ -54,9 +54,12 @@ What the breakdown shows:
   stages. A ray stays two cycles in each register, so these chains hold the
   fewest bits that the schedule allows.
 - The bypass registers take 7,303 um2, close to the 8,576 um2 needed.
-- Halos and bank gaps take 67,400 um2 of core, 13% of the rows. A halo of
-  10 um cuts three whole rows in front of every pin edge, and a fourth
-  where the edge falls inside a row.
+- Halos and bank gaps take 67,400 um2 of core, 13% of the rows. The two
+  gaps of 20 um between the inverse-table banks take 7,654 um2 and the gap
+  of 12.78 um between the backs of J1 and T0/T1 takes 10,026 um2, so the
+  halos take about 49,700 um2. A halo of 10 um cuts three whole rows in
+  front of every pin edge, and a fourth where the edge falls inside a row.
+  The margins outside the core take 32,013 um2 of the die.
 
 Candidates
 ----------
