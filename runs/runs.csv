@@ -88,3 +88,4 @@ ci-area,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of e73e487 (the area 
 record-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make signoff SIGNOFF_FLAGS=--record in the working folder on e73e487; 84 min; exit 0; SIGNOFF PASS lane 29 and top 30 with the record written; every own check passed; wrote the runs/signoff.csv of 98d0313
 release-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make release in a fresh clone of 98d0313 with an empty build folder and an empty HOME; 69 min 6 s; exit 0; SIGNOFF PASS lane 30 and top 31 at the release bars; unit 226.77 mW against the goal of 240; every own check passed; lane start utilization 61.3%; runs/release_2_1.rst
 signoff-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make signoff in a second fresh clone of 98d0313 with an empty build folder and an empty HOME; 74 min 6 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.1
+ci-2.1,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of b42bc53 (the release records of 2.1) with an empty HOME: ci 19 passed and 0 failed in 11 min 52 s
