@@ -637,9 +637,11 @@ The 512x32 read sets the bank skew. Its access time at the slow corner is
 6.46 ns, 6.78 ns with the 5% derate. With 0.30 ns of setup at a scan flop
 and 0.24 ns of uncertainty, 8.0 - 6.78 - 0.30 - 0.24 = 0.68 ns is left for
 the skew between ``A_CLK`` and the capture flop and for the derate on their
-unshared branches. Each bank's ``A_CLK`` and its 32 capture flops therefore
-hang on one placed bank clock buffer, and the clock tree holds the two within
-0.25 ns of each other. The 256x64 Jacobian read takes 5.15 ns and leaves
+unshared branches. The clock tree must therefore hold each bank's ``A_CLK``
+and its 32 capture flops within 0.25 ns of each other. From release 2.1 the
+``A_CLK`` gets a buffer of its own beside the leaf buffer of most of its
+capture flops (Glaslyn-BDU floorplan, "Clock tree"). Until 2.0 the bank and
+its capture flops hung on one placed bank clock buffer. The 256x64 Jacobian read takes 5.15 ns and leaves
 about 2 ns. SRAM clock pins are never gated.
 
 Skew is measured without derate, at each corner, by the project's clock
