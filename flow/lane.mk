@@ -100,3 +100,16 @@ signoff-timing-lane: $(LANE_PNR)/final.odb
 
 .PHONY: floorplan-lane macros-lane pins-lane scan-lane power-lane place-lane cts-lane grt-lane route-lane \
   eco-lane final-lane gds-lane abstract-lane picture-lane check-floorplan-lane signoff-lane signoff-timing-lane
+
+# PATH CLASSES
+# Endpoints of a saved stage within 3 ns of failing, by unit and path class, as
+# the functional sign-off constrains them. PATH_STAGE names the stage.
+PATH_STAGE ?= 8_grt
+path-classes-lane: $(LANE_PNR)/$(PATH_STAGE).odb flow/endpoint_slacks.tcl flow/path_classes.py
+	$(LANE_ENV) LEVEL=lane STAGE=$(PATH_STAGE) HOLD_TEST_PORTS=1 SLACK_MAX=3.0 \
+	  $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(PATH_STAGE)),,CLOCK_TREE_BUILT=1) \
+	  OUT=$(LANE_PNR)/reports/$(PATH_STAGE)_endpoints.tsv $(PNR) -threads 4 -exit flow/endpoint_slacks.tcl \
+	  > $(LANE_PNR)/logs/$(PATH_STAGE)_endpoints.log 2>&1 || (tail -20 $(LANE_PNR)/logs/$(PATH_STAGE)_endpoints.log; exit 1)
+	python3 flow/path_classes.py --margin 3.0 $(LANE_PNR)/reports/$(PATH_STAGE)_endpoints.tsv
+
+.PHONY: path-classes-lane

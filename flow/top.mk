@@ -120,3 +120,15 @@ clock-check-top:
 	    -exit flow/flat_clock.tcl > $(FLAT_DIR)/flat_clock_$$corner.log 2>&1 || status=1; \
 	  grep "^PASS\|^FAIL\|^INFO" $(FLAT_DIR)/flat_clock_$$corner.log | grep -v "capture flops found" || status=1; \
 	done; exit $$status
+
+# PATH CLASSES
+# As for the lane, with TOP_PATH_STAGE naming the stage.
+TOP_PATH_STAGE ?= 6_grt
+path-classes-top: $(TOP_PNR_DIR)/$(TOP_PATH_STAGE).odb flow/endpoint_slacks.tcl flow/path_classes.py
+	$(TOP_PNR_ENV) LEVEL=top STAGE=$(TOP_PATH_STAGE) HOLD_TEST_PORTS=1 SLACK_MAX=3.0 \
+	  $(if $(filter 1_% 2_% 3_% 4_%,$(TOP_PATH_STAGE)),,CLOCK_TREE_BUILT=1) \
+	  OUT=$(TOP_PNR_DIR)/reports/$(TOP_PATH_STAGE)_endpoints.tsv $(PNR) -threads $(PNR_THREADS) -exit flow/endpoint_slacks.tcl \
+	  > $(TOP_PNR_DIR)/$(TOP_PATH_STAGE)_endpoints.log 2>&1 || (tail -20 $(TOP_PNR_DIR)/$(TOP_PATH_STAGE)_endpoints.log; exit 1)
+	python3 flow/path_classes.py --margin 3.0 $(TOP_PNR_DIR)/reports/$(TOP_PATH_STAGE)_endpoints.tsv
+
+.PHONY: path-classes-top
