@@ -89,3 +89,5 @@ record-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make signo
 release-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make release in a fresh clone of 98d0313 with an empty build folder and an empty HOME; 69 min 6 s; exit 0; SIGNOFF PASS lane 30 and top 31 at the release bars; unit 226.77 mW against the goal of 240; every own check passed; lane start utilization 61.3%; runs/release_2_1.rst
 signoff-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make signoff in a second fresh clone of 98d0313 with an empty build folder and an empty HOME; 74 min 6 s; exit 0; SIGNOFF PASS lane 30 with the kit's extra DRC rules and top 31; every own check passed with the release run's figures; GDS of both levels equal byte for byte to release-2.1
 ci-2.1,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of b42bc53 (the release records of 2.1) with an empty HOME: ci 19 passed and 0 failed in 11 min 52 s
+speed-0-lane,2026-12-23,lane,grt,20691,862166,-0.306,-16.52,-0.057,0,,2.1 design (7c1ad6b) with clk at 7.2 ns; synthesis to global route; 128 inverse-table reads fail (placement estimate -0.187 ns); runs/speed.rst
+speed-0-top,2026-12-23,top,grt,1951,,-0.220,-0.72,0.082,0,,2.1 design with clk at 7.2 ns against the 2.1 lane views; only test_mode paths that sign-off never times at 7.2 ns fail; functional worst +0.372 ns; runs/speed.rst

@@ -1,0 +1,236 @@
+Speed grade of 7.2 ns
+=====================
+
+Release 2.1 closes at 8.0 ns with +0.563 ns in the lane and +0.661 ns at the
+top. A grade at 7.2 ns (138.9 MHz) on the same outline, ports, function and
+latency needs every path of both levels to gain 0.8 ns over those figures, or
+to have had it already. We first worked out what the SRAM reads allow, then
+ran the 2.1 design at 7.2 ns to global route at both levels, and only then
+chose the fixes.
+
+Read budget
+-----------
+
+The inverse-table read runs from a 512x32 bank's ``A_CLK`` through
+``A_DOUT`` into its capture flop, an ``sg13g2_sdfrbpq_1`` beside the bank's
+pins, with no logic between. The slow Liberty of
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` gives 6.38 to 6.69 ns (rise) and 6.27 to
+6.55 ns (fall) over its tables of clock slew and output load. At the lane's
+clock slew (about 0.06 ns) and one flop and a short wire (5 fF) the rise is
+6.41 ns. The Jacobian read, from a 256x64 bank, is 5.15 to 5.46 ns (rise).
+
+.. list-table:: Least period of each read, slow corner
+   :header-rows: 1
+
+   * - Term (ns)
+     - Inverse table
+     - Jacobian
+   * - ``A_CLK`` to ``A_DOUT`` with the 5% late derate
+     - 6.73
+     - 5.45
+   * - setup of ``sg13g2_sdfrbpq_1`` (scan flop, at 0.05 ns data slew)
+     - 0.32
+     - 0.32
+   * - clock uncertainty
+     - 0.24
+     - 0.24
+   * - bank clocked after the flop, derates counted, less the common
+       path's credit (2.1 after routing)
+     - 0.07
+     - 0.07
+   * - least period, bank and flops as clocked in 2.1
+     - 7.36
+     - 6.08
+   * - least period, bank clocked 0.37 ns ahead
+     - 6.99
+     -
+
+The setup of the scan flop is what the first estimate of about 7.1 ns left
+out. Even with no skew at all the inverse-table read needs 7.29 ns, and as
+2.1 clocks it 7.36 ns, which is its +0.637 ns at 8.0 ns after routing. 7.2 ns
+is therefore out of reach for this path unless the bank is clocked ahead of
+its capture flops. The Jacobian read leaves 1.1 ns at 7.2 ns and needs no
+change.
+
+Trial speed-0
+-------------
+
+The 2.1 design (commit 7c1ad6b) with only the period of ``clk`` set to
+7.2 ns in both functional files, and the two bounds of one period (``rst_n``
+and the crossings) set to 7.2 ns as well. The lane was synthesized again and
+laid out to global route. The top was synthesized again and laid out to
+global route against the lane views of 2.1, which time its ports the same
+way.
+
+Synthesis of the lane gave 20,691 cells (2.1: 20,557), and its estimate of
+the layout missed 7.2 ns by 0.02 ns, on the inverse-table read alone. Its
+report at ideal clocks before buffering shows ``gain_row`` to ``product`` at
+-0.97 ns, but the same report reads -1.19 ns in 2.1, which closed at 8.0 ns
+with +0.53 ns on that class. The placement figures below are the ones to
+judge by.
+
+.. list-table:: Stage figures of speed-0, as the layout times them
+   :header-rows: 1
+
+   * - Stage
+     - Lane worst / TNS (ns)
+     - Top worst / TNS (ns)
+   * - placement (ideal clock)
+     - -0.85 / -201.8
+     - +0.066 / 0
+   * - clock tree
+     - -0.19 / -14.5
+     - -0.267 / -0.84
+   * - global route
+     - -0.31 / -16.5, hold -0.06
+     - -0.220 / -0.72
+
+These figures use the layout's own constraints, which leave ``test_mode``
+and ``scan_en`` free. Sign-off never times a path from those two ports at
+the functional period: it holds both at 0 in the functional mode and at 1 in
+the shift mode, which runs ``clk`` at 40 ns. Most of the misses above are
+such paths:
+
+- lane, placement: ``scan_en`` (input delay 4.8 ns) to the stage and capture
+  flops, -0.85 ns,
+- top, clock tree and global route: ``test_mode`` through the reset bypass to
+  the north lanes' ``rst_n``, -0.273 ns, and to ``u_lane0/1/test_mode``,
+  -0.04 ns. Repair could not close them.
+
+The tables below list every endpoint within 3 ns of failing as the
+functional sign-off constrains it (``make path-classes-lane`` and
+``path-classes-top``, placement estimate of the saved stage).
+
+.. list-table:: Lane at global route, speed-0
+   :header-rows: 1
+
+   * - Unit
+     - Path class
+     - Failing
+     - TNS (ns)
+     - Worst (ns)
+   * - ``u_gather``
+     - table bank to register
+     - 128
+     - -14.362
+     - -0.187
+   * - ``u_interp``
+     - register to register
+     - 2
+     - -0.125
+     - -0.086
+   * - ``g_stage[1]``
+     - register to register
+     - 0
+     - 0
+     - +0.530
+   * - ``g_stage[0]``
+     - register to register
+     - 0
+     - 0
+     - +0.641
+   * - ``u_jacobian``
+     - Jacobian bank to register
+     - 0
+     - 0
+     - +0.784
+   * - ``u_table``
+     - register to register
+     - 0
+     - 0
+     - +0.962
+   * - (lane level)
+     - port to register
+     - 0
+     - 0
+     - +1.165
+   * - ``u_gather``
+     - register to register
+     - 0
+     - 0
+     - +1.663
+
+.. list-table:: Top at global route, speed-0
+   :header-rows: 1
+
+   * - Unit
+     - Path class
+     - Failing
+     - Worst (ns)
+   * - ``u_registers``
+     - register to register
+     - 0
+     - +0.372
+   * - ports
+     - lane to port (egress)
+     - 0
+     - +0.426
+   * - lane pins
+     - port to lane
+     - 0
+     - +0.918
+   * - ports
+     - register to port
+     - 0
+     - +1.466
+   * - ``u_ingress``
+     - port to register
+     - 0
+     - +1.876
+
+What we read from them:
+
+- Every failing functional endpoint of the lane but two is an inverse-table
+  read: all 128 capture flops of the four banks, worst -0.187 ns at the
+  placement estimate and -0.306 ns at the global route's own, where the bank
+  arrived 0.238 ns after its earliest capture flop with derates. This is the
+  read budget above, and no logic can be taken out of it.
+- The two ``u_interp`` misses are ``row`` into ``layer``, -0.086 ns, within
+  what routing and repair move.
+- The stage products (``gain_row`` to ``product``) have +0.53 ns, and the
+  top's counters (``data_q`` to ``input_flagged_count``) +0.372 ns. In 2.1
+  the counter path had +0.661 ns at 8.0 ns; synthesis for 7.2 ns and a new
+  placement already gave it the 0.8 ns it needed.
+- Port paths meet at both levels with 0.4 ns or more, at the absolute
+  budgets of 3.2 ns in and 4.0 ns out.
+- Hold at global route missed by 0.06 ns into the table banks, from
+  ``u_table.access_wdata``, because the banks were clocked after their
+  flops.
+
+Plan of fixes
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cause
+     - Estimated gain
+     - Cost
+   * - Clock each inverse-table bank ahead of its capture flops
+     - the read needs 7.36 ns as 2.1 clocks it, 7.29 ns with no skew
+     - the delay of the tree levels skipped, 0.17 to 0.22 ns a level
+       at slow, so two levels for 0.35 to 0.45 ns
+     - no cells (each bank keeps its own clock buffer); paths into the bank
+       lose the lead from 4 ns or more of slack; hold into the bank gains
+       it; hold at the capture flops keeps the fast read of about 2 ns
+   * - Time ``test_mode`` and ``scan_en`` in the layout over five periods
+       (36 ns, within the 40 ns shift clock), hold at the same edge
+     - the layout times paths that sign-off never times at 7.2 ns, and
+       placement and repair spend themselves on them
+     - the top's -0.27 ns and the lane's -0.85 ns at placement leave the
+       layout's figures; placement freed for functional paths
+     - none; sign-off is unchanged
+   * - Nothing for the stages, the interpolator or the top's counters
+     - they meet at global route or miss by less than routing moves
+     - 
+     - 
+
+Both fixes stay in the layout's scripts. No RTL changes, so the pipeline
+tables of the plan are unchanged.
+
+Synthesis of the top reports 7.2 ns missed by 2.06 ns (2.1: 8.0 ns missed by
+1.26 ns) on ``scan_en`` through a lane's ``scan_out`` gate to the top's
+``scan_out``, a shift-mode path that the layout leaves out and sign-off times
+at 40 ns. The top's logic met at every stage in the functional view, so this
+was left as it is.
