@@ -137,7 +137,8 @@ ci:
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
-SIGNOFF_CHECKS = check-spares-lane check-spares-top scan-shift xprop xprop-gates flat-timing-top clock-check-top check-currents antenna-top handoff check-ports
+SIGNOFF_CHECKS = check-floorplan-lane check-floorplan-top check-spares-lane check-spares-top scan-shift xprop xprop-gates \
+  flat-timing-top clock-check-top check-currents antenna-top handoff check-ports grade-8.0ns
 
 # SIGNOFF_FLAGS passes --record after a change that moves the figures, or
 # --release for the release bars.
@@ -156,6 +157,18 @@ signoff:
 	done; \
 	exit $$status
 
+# 125 MHZ GRADE
+# The same layout timed at 8.0 ns: each level's slack and power from sign-off
+# runs of that grade, the unit's power against its goal, and flat timing.
+GRADE_SIGNOFF = build/signoff_8.0ns
+grade-8.0ns:
+	@status=0; \
+	signoff run signoff/bdu_lane.toml -D grade=8.0ns --only slack,power --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
+	signoff run signoff/bdu_top.toml -D grade=8.0ns --only slack,power,goals --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=build/bdu_top/flat_8.0ns \
+	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast shift_slow shift_fast" || status=1; \
+	exit $$status
+
 # RELEASE
 # The whole flow and every check, with sign-off held to the release bars.
 release:
@@ -168,4 +181,4 @@ early-lane: $(LANE_NETLIST)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/bdu_top.toml --early $(TOP_NETLIST) --out build/signoff_early/bdu_top
 
-.PHONY: release check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top
+.PHONY: grade-8.0ns release check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top

@@ -1,4 +1,7 @@
 # CLOCKS
+# The bounds of one functional period take the release grade's, which also covers
+# the 125 MHz grade.
+set clk_period 7.2
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -16,6 +19,6 @@ source [file join [file dirname [info script]] bdu_lane_interfaces.sdc]
 # so it is an asynchronous input here. Its input delay only gives the timer a start point,
 # and the bound of one functional period is what times it.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal is not checked on an asynchronous input, whose release has no fixed phase.
 set_false_path -hold -from [get_ports rst_n]

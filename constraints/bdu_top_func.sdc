@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 8.0 [get_ports clk]
+# The release grade runs clk at 7.2 ns. The 125 MHz grade sets clk_period to 8.0
+# before it reads this file.
+if {![info exists clk_period]} {
+  set clk_period 7.2
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

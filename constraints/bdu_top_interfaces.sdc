@@ -22,7 +22,7 @@ set hclk_outside [at_mean_arrival hclk]
 # every reset pin in test mode. Its input delay only gives the timer a start point, and the
 # bound of one period of clk is what times it.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal is not checked on an asynchronous input, whose release has no fixed phase.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -49,8 +49,8 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 # The bridge's request and acknowledge pass two-flop synchronizers, and its address, data
 # and response are held until the other side has taken them. Each direction is bounded by
 # one period of clk, which the synchronizer's second stage adds before the held words are read.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Hold between the two clocks has no meaning, since their edges have no fixed phase.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,4 +1,7 @@
 # CLOCKS
+# The bounds of one functional period take the release grade's, which also covers
+# the 125 MHz grade.
+set clk_period 7.2
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 7.2,
+      "target_ns": 7.2
     }
   ],
   "reset": {
@@ -48,7 +48,7 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=7.2",
       "+test=rst_main +seed=1",
       "+test=rst_main +seed=2",
       "+test=rst_fabric",

@@ -33,8 +33,8 @@ figure {$partial == 0 && [llength $bare] == 0} \
   "$mode $corner: every driver annotated but ties, open spare outputs and unread inputs ([llength $bare] others [lrange $bare 0 4], $partial in part)"
 
 # CONSTRAINTS
-# The functional mode holds the test ports, as sign-off does.
-if {$mode eq "func"} {
+# The functional modes of both grades hold the test ports, as sign-off does.
+if {[string match func* $mode]} {
   set ::env(HOLD_TEST_PORTS) 1
 }
 set ::clock_tree_built 1

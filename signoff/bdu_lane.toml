@@ -1,5 +1,10 @@
-include = "signoff/bdu_lane.limits.toml"
+include = ["signoff/bdu_lane.limits.toml", "signoff/bdu_lane.grade-$grade.toml"]
 design = "designs/bdu_lane.json"
+
+# SPEED GRADE
+# The release grade runs clk at 7.2 ns; -D grade=8.0ns times the same layout at 125 MHz.
+[vars]
+grade = "7.2ns"
 
 [files]
 synth = "build/bdu_lane/synth/bdu_lane.v"
@@ -30,27 +35,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/bdu_lane_func.sdc"]
-vars = { HOLD_TEST_PORTS = "1" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bdu_lane_shift.sdc"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, and scan_out is tied low in the RTL"
-
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
 
 [decks]
 extra_rules = true                      # the kit's extra DRC rules, which a release of over 10,000 cells leaves out

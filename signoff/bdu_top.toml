@@ -1,5 +1,10 @@
-include = "signoff/bdu_top.limits.toml"
+include = ["signoff/bdu_top.limits.toml", "signoff/bdu_top.grade-$grade.toml"]
 design = "designs/bdu_top.json"
+
+# SPEED GRADE
+# The release grade runs clk at 7.2 ns; -D grade=8.0ns times the same layout at 125 MHz.
+[vars]
+grade = "7.2ns"
 
 [files]
 synth = "build/bdu_top/synth/bdu_top.v"
@@ -22,22 +27,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "bdu_lane"
-lef = "build/bdu_lane/pnr/bdu_lane.lef"
-gds = "build/bdu_lane/pnr/final.gds"
-lib = { slow = "build/bdu_lane/pnr/bdu_lane_slow.lib", typical = "build/bdu_lane/pnr/bdu_lane_typ.lib", fast = "build/bdu_lane/pnr/bdu_lane_fast.lib" }
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/bdu_top_func.sdc"]
-vars = { HOLD_TEST_PORTS = "1" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bdu_top_shift.sdc"]
 
 # SCAN
 [[inserted]]
@@ -73,15 +62,6 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and rst_n is held inactive while the chains shift"
-
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-[[goal]]
-figure = "power_mw"
-max = 240.0                         # release 2.0: the unit on the workload at the typical corner, lanes included
 
 [[allow]]
 what = "unread_input"

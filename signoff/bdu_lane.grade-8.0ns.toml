@@ -1,0 +1,14 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bdu_lane_func_8.0ns.sdc"]
+vars = { HOLD_TEST_PORTS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bdu_lane_shift.sdc"]
+
+[power]
+workload = "test=workload +period_ns=8.0"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
