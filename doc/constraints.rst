@@ -4,8 +4,34 @@ Glaslyn-BDU constraints
 The unit has two clocks and two modes. The main clock ``clk`` runs the
 lanes, steering, merge and registers. The fabric clock ``hclk`` runs the
 AHB-Lite slave and is asynchronous to ``clk``. In the functional mode the
-clocks are at 8.0 ns and 20.0 ns. In the shift mode both run at 40 ns with
+clocks are at 7.2 ns and 20.0 ns. In the shift mode both run at 40 ns with
 ``test_mode`` and ``scan_en`` held high.
+
+From release 3.0 one layout serves two speed grades, which differ only in
+the period of ``clk`` in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Functional files
+     - Sign-off
+   * - 138.9 MHz (release grade)
+     - 7.2 ns
+     - ``constraints/bdu_lane_func.sdc``, ``constraints/bdu_top_func.sdc``
+     - ``signoff run signoff/NAME.toml``
+   * - 125 MHz
+     - 8.0 ns
+     - ``constraints/bdu_lane_func_8.0ns.sdc``,
+       ``constraints/bdu_top_func_8.0ns.sdc``
+     - ``make grade-8.0ns`` (``-D grade=8.0ns``)
+
+A file of the 125 MHz grade sets ``clk_period`` to 8.0 and reads the
+release grade's file. The shift files and every port budget are the same
+in both grades. The bounds of one functional period (``rst_n`` and the
+crossings) follow ``clk_period`` in the functional files and stay at
+7.2 ns in the shift files, which covers both grades.
 
 Each level has one SDC per mode, and the two share a file of interfaces:
 
@@ -39,7 +65,7 @@ Clocks and margins
      - Setup uncertainty (ns)
      - Hold uncertainty (ns)
    * - ``clk``
-     - 8.0
+     - 7.2 (8.0 in the 125 MHz grade)
      - 40.0
      - 0.24
      - 0.05
@@ -117,7 +143,7 @@ Resets
 ------
 
 ``rst_n`` is asynchronous. It has an input delay of 0 on ``clk`` only so
-that the timer has a start point, and a ``set_max_delay`` of 8.0 ns with
+that the timer has a start point, and a ``set_max_delay`` of one period with
 ``-ignore_clock_latency`` bounds it, with its hold check removed. In the
 functional mode it reaches only the clear pins of the two reset
 synchronizers. In test mode it passes the bypass and reaches every reset
@@ -138,7 +164,7 @@ The bridge between the AHB-Lite slave and the registers passes a request
 and an acknowledge through two-flop synchronizers. Address, write data,
 direction and the response are held in registers until the other side has
 taken them. Both directions between ``clk`` and ``hclk`` are bounded by
-``set_max_delay -ignore_clock_latency`` at 8.0 ns, one period of ``clk``,
+``set_max_delay -ignore_clock_latency`` of one period of ``clk``,
 and their hold checks are removed. A held word then settles before the
 synchronized request or acknowledge can select it, because the second
 synchronizer stage adds at least one ``clk`` period. Clock groups are not
@@ -152,6 +178,16 @@ environment variable ``HOLD_TEST_PORTS`` is set. The layout therefore
 repairs hold on the shift paths as well, while sign-off sets the variable
 and holds both ports at 0. The shift files hold both ports at 1 in every
 case.
+
+No sign-off mode lets either port change, so sign-off times no path from
+them at the functional period. The layout's own constraints (the lane's
+``flow/lane/flow.sdc`` and the top's flow exceptions) time the paths from
+both ports over five periods, 36 ns, within the shift clock's 40 ns, and
+keep their hold check at the same edge. At 7.2 ns the single period put
+``test_mode`` through the reset bypass to the north lanes' ``rst_n`` 0.27 ns
+short, which repair could not close, and made the lane's placement chase
+``scan_en`` paths (runs/speed.rst). The layout also leaves out ``scan_en``
+to ``scan_out``, which only the shift mode times.
 
 Lane port budgets
 -----------------
@@ -173,7 +209,9 @@ An input of the lane is launched by a spine register:
   0.3 ns that sign-off allows at port registers: 0.3 ns.
 
 That sums to 1.48 ns, so the input budget is 1.6 ns. The lane then has
-8.0 - 1.6 - 0.24 = 6.16 ns to its input registers, which sit at the pins.
+7.2 - 1.6 - 0.24 = 5.36 ns to its input registers, which sit at the pins.
+None of these delays scales with the period, so the budgets derived for
+8.0 ns stand at 7.2 ns.
 
 An output of the lane is captured by a spine register:
 

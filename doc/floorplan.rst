@@ -591,12 +591,15 @@ them, by 0.55 ns more in the first trial of release 2.1 than in 2.0
 (runs/area.rst, "Clock tree").
 
 Each bank's ``A_CLK`` then gets a buffer of its own, of the same cell as a
-register leaf buffer and driven from the same net, placed halfway between
-that leaf and the pin, so that it arrives with the leaf's flops. For an
-inverse-table bank the leaf is the one that clocks most of its 32 capture
-flops (the registers on its ``A_DOUT`` nets), and for a Jacobian bank it is
-the nearest register leaf. Where the net above that leaf already drives
-eight loads, its driver is cloned. Until release 2.0 the inverse-table
+register leaf buffer, placed halfway between a leaf and the pin. A Jacobian
+bank's buffer is driven from the same net as the nearest register leaf, so
+that it arrives with that leaf's flops. From release 3.0 an inverse-table
+bank's buffer is driven from two levels of the tree above the leaf that
+clocks most of its 32 capture flops (the registers on its ``A_DOUT`` nets),
+so that the bank leads them by about 0.37 ns at the slow corner, as the
+7.2 ns read needs (Glaslyn-BDU plan, "Clocking"). In 2.1 it was driven from
+the net above that leaf and arrived with its flops. Where the chosen net
+already drives eight loads, its driver is cloned. Until release 2.0 the inverse-table
 banks were clocked one buffer ahead of their capture flops, which gave the
 read about 0.2 ns, and their flops were moved onto leaves of their own. On
 the balanced tree of 2.1 that move made the capture flops the latest sinks
@@ -605,11 +608,16 @@ of the lane and took the skew over its budget of 0.3 ns.
 After the tree the constraints are read again, so that the port budgets count from the tree's mean arrival, and
 setup and hold are repaired, hold with a margin of 0.1 ns into the SRAMs.
 No SRAM clock pin is gated, and the stage fails if a clock pin of an SRAM
-is reached through anything but buffers, or if the insertion passes 3.0 ns
-or a bank is clocked more than 0.25 ns after its flops.
+is reached through anything but buffers, if the insertion passes 3.0 ns,
+the register skew 0.3 ns or a bank's lead 0.6 ns, or if a bank is clocked
+more than 0.25 ns after its flops. Its bank path report gives each
+inverse-table bank's worst read setup, setup and hold into the bank, and
+hold at the capture flops.
 
 Insertion and skew are taken midway between early and late arrival, that
-is without derate. The bank figure is the late ``A_CLK`` less the earliest
+is without derate. The skew counts the registers alone, since the
+inverse-table banks lead theirs by design, and the lead is the mean capture
+arrival less the bank's. The bank figure is the late ``A_CLK`` less the earliest
 capture flop, with derate, and is negative when the bank is early. Figures
 are those of the routed lane of release 2.1 (run ``release-2.1``) with
 extracted wires.

@@ -6,7 +6,9 @@ into water and bone path lengths. It is built in IHP SG13G2 as one top level
 (``bdu_top``) and four copies of one hardened lane partition (``bdu_lane``),
 one lane for each sensor tile. The main clock ``clk`` runs at 125 MHz and the
 unit takes two rays on every cycle, which is 250 Mray/s against the module's
-245.76 Mray/s (24,576 pixels at 10,000 views/s).
+245.76 Mray/s (24,576 pixels at 10,000 views/s). From release 3.0 the same
+layout also closes at 7.2 ns (138.9 MHz), which is 277.8 Mray/s, or up to
+11,300 views/s.
 
 Tile t always goes to lane t, and each lane receives at most one ray every two
 cycles. A lane looks up a starting estimate by trilinear interpolation in its
@@ -629,20 +631,40 @@ The main-clock budgets at the slow corner are these:
    * - skew over both levels
      - 0.7 ns
      - the top's flops are balanced to the lanes' internal latency
-   * - skew between a bank's ``A_CLK`` and its capture flops
+   * - lead of an inverse-table bank's ``A_CLK`` over its capture flops
+     - 0.09 to 0.6 ns, derate included, at the 7.2 ns grade
+     - the inverse-table read below, and the skew over both levels
+   * - skew between a Jacobian bank's ``A_CLK`` and its nearest flops
      - 0.25 ns, derate included
-     - the inverse-table read margin below
+     - hold and setup into the bank
 
-The 512x32 read sets the bank skew. Its access time at the slow corner is
-6.46 ns, 6.78 ns with the 5% derate. With 0.30 ns of setup at a scan flop
-and 0.24 ns of uncertainty, 8.0 - 6.78 - 0.30 - 0.24 = 0.68 ns is left for
-the skew between ``A_CLK`` and the capture flop and for the derate on their
-unshared branches. The clock tree must therefore hold each bank's ``A_CLK``
-and its 32 capture flops within 0.25 ns of each other. From release 2.1 the
-``A_CLK`` gets a buffer of its own beside the leaf buffer of most of its
-capture flops (Glaslyn-BDU floorplan, "Clock tree"). Until 2.0 the bank and
-its capture flops hung on one placed bank clock buffer. The 256x64 Jacobian read takes 5.15 ns and leaves
-about 2 ns. SRAM clock pins are never gated.
+The 512x32 read sets the bank clocking. Its access time at the slow corner
+is 6.41 ns at the lane's clock slew and load, 6.73 ns with the 5% derate.
+With 0.32 ns of setup at the scan flop that captures it and 0.24 ns of
+uncertainty, the read needs 7.29 ns with no skew at all. At 8.0 ns that left
+0.71 ns, and until release 2.1 the bank and its 32 capture flops were held
+within 0.25 ns of each other. At 7.2 ns the read is 0.09 ns short, so from
+release 3.0 each inverse-table bank is clocked ahead of its capture flops.
+Its ``A_CLK`` buffer is driven from two levels of the tree above the leaf of
+most of its capture flops (Glaslyn-BDU floorplan, "Clock tree"), which gives
+a lead of about 0.37 ns at the slow corner and 0.15 ns at the fast one.
+
+The lead is bounded on both sides:
+
+- from below by the read, so the least lead over the 32 flops, with derate
+  and less the common branch, must be at least 0.09 ns at the slow corner,
+- from above by the paths into the bank and by the skew over both levels.
+  The address, data and write paths into a bank have at least 3.3 ns of
+  setup slack at 7.2 ns, so a lead takes nothing they need. Hold into the
+  bank gains the lead, and hold at the capture flops keeps the fast read of
+  about 1.9 ns. The bank pins count in the skew over both levels, which the
+  register tree already spends up to about 0.3 ns of, so the largest lead is
+  held to 0.6 ns.
+
+The layout's bank path report and the project's clock script give these
+figures for every run. The 256x64 Jacobian read takes 5.15 ns and leaves
+about 1.1 ns at 7.2 ns, so each Jacobian bank keeps its buffer beside the
+nearest register leaf. SRAM clock pins are never gated.
 
 Skew is measured without derate, at each corner, by the project's clock
 script. With the derate, the top-to-lane boundary alone would carry about

@@ -5,7 +5,8 @@ set inverse_table_master RM_IHPSG13_1P_512x32_c2_bm_bist
 # LIMITS
 set insertion_limit 5.1
 set skew_limit 0.7
-set bank_skew_limit 0.25
+set bank_lead_min {slow 0.09 fast -0.25}   ;# the read's need at slow; at fast no more than 0.25 ns behind
+set bank_lead_max 0.6
 set lane_pin_limit 1.8
 
 source [file dirname [info script]]/flat_load.tcl
@@ -90,9 +91,12 @@ if {$corner eq "slow"} {
   }
 }
 
-# BANK TO CAPTURE SKEW
-# With the derates back on, the skew between a bank's A_CLK and each of its
-# capture flops counts only the branches below their last common clock pin.
+# BANK LEAD
+# Each inverse-table bank is clocked ahead of its capture flops. With the
+# derates back on, and counting only the branches below their last common
+# clock pin, the least lead over the 32 flops must cover the read's 7.29 ns at
+# 7.2 ns at the slow corner, and the largest must stay within what the clock
+# skew and the paths into the bank allow.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -117,7 +121,8 @@ proc clock_ancestors {pin} {
   return $chain
 }
 
-set worst_bank {0.0 none}
+set least_lead {1e9 none}
+set largest_lead {-1e9 none}
 set bank_count 0
 set channel [open $report a]
 foreach bank [get_cells -hierarchical -filter "ref_name == $inverse_table_master"] {
@@ -134,7 +139,8 @@ foreach bank [get_cells -hierarchical -filter "ref_name == $inverse_table_master
   }
   set bank_ancestors [clock_ancestors $clock_pin]
   lassign [arrival $clock_pin] bank_early bank_late
-  set bank_skew 0.0
+  set bank_least 1e9
+  set bank_largest -1e9
   foreach capture $captures {
     set common ""
     foreach pin [clock_ancestors $capture] {
@@ -150,19 +156,26 @@ foreach bank [get_cells -hierarchical -filter "ref_name == $inverse_table_master
     lassign [arrival [get_pins $common]] common_early common_late
     lassign [arrival $capture] early late
     set pessimism [expr {$common_late - $common_early}]
-    set apart [expr {max($bank_late - $early, $late - $bank_early) - $pessimism}]
-    set bank_skew [expr {max($bank_skew, $apart)}]
+    set bank_least [expr {min($bank_least, $early - $bank_late + $pessimism)}]
+    set bank_largest [expr {max($bank_largest, $late - $bank_early - $pessimism)}]
   }
-  puts $channel [format "%-60s %2d capture flops, skew %.3f ns" [get_full_name $bank] [llength $captures] $bank_skew]
+  puts $channel [format "%-60s %2d capture flops, lead %.3f to %.3f ns" [get_full_name $bank] [llength $captures] \
+    $bank_least $bank_largest]
   figure {[llength $captures] == 32} "[get_full_name $bank]: [llength $captures] capture flops found"
-  if {$bank_skew > [lindex $worst_bank 0]} {
-    set worst_bank [list $bank_skew [get_full_name $bank]]
+  if {$bank_least < [lindex $least_lead 0]} {
+    set least_lead [list $bank_least [get_full_name $bank]]
+  }
+  if {$bank_largest > [lindex $largest_lead 0]} {
+    set largest_lead [list $bank_largest [get_full_name $bank]]
   }
 }
 close $channel
 figure {$bank_count == 16} "$corner: $bank_count inverse-table banks"
-figure {[lindex $worst_bank 0] <= $bank_skew_limit} [format "%s bank to capture skew %.3f ns at %s, at most %.2f" \
-  $corner [lindex $worst_bank 0] [lindex $worst_bank 1] $bank_skew_limit]
+set lead_floor [dict get $bank_lead_min $corner]
+figure {[lindex $least_lead 0] >= $lead_floor} [format "%s least bank lead %.3f ns at %s, at least %.2f" \
+  $corner [lindex $least_lead 0] [lindex $least_lead 1] $lead_floor]
+figure {[lindex $largest_lead 0] <= $bank_lead_max} [format "%s largest bank lead %.3f ns at %s, at most %.2f" \
+  $corner [lindex $largest_lead 0] [lindex $largest_lead 1] $bank_lead_max]
 
 if {$failures > 0} {
   puts "$failures clock figures failed at $corner"

@@ -430,7 +430,7 @@ def write_ports(config_path, netlist, report_path, output):
 # CLOCK INSERTION
 GROUP_LINE = re.compile(r"(\w+) (?:(clk|hclk)\s+)?(top|lane SRAM|lane)\s+(\d+) sinks, "
                         r"arrival ([-\d.]+) to ([-\d.]+) ns, mean ([-\d.]+) ns")
-BANK_LINE = re.compile(r"\S+\s+\d+ capture flops, skew [-\d.]+ ns")
+BANK_LINE = re.compile(r"\S+\s+\d+ capture flops, lead [-\d.]+ to [-\d.]+ ns")
 
 
 def read_groups(path, corner, default_clock):

@@ -29,9 +29,12 @@ foreach pin $bank_clock_pins {
 
 # BANK CLOCK PINS
 # Each bank's A_CLK gets a buffer of its own, of the same cell as a register
-# leaf buffer and driven from the same net, so that it arrives with that
-# leaf's flops: for an inverse-table bank the leaf of most of its capture
-# flops, for a Jacobian bank the nearest register leaf.
+# leaf buffer. A Jacobian bank's buffer is driven from the same net as the
+# nearest register leaf, so that it arrives with that leaf's flops. An
+# inverse-table bank's buffer is driven from bank_lead_levels levels of the
+# tree above the leaf of most of its capture flops, so that the bank is
+# clocked ahead of them: the read takes most of the 7.2 ns period, and the
+# paths into the bank have the time to spare.
 proc centre {iterms} {
   set x 0.0
   set y 0.0
@@ -81,6 +84,13 @@ proc tap_with_room {nets} {
   set clone [add_clock_buffer [[$driver getMaster] getName] [$tap getName]_clone $parent [$driver getLocation]]
   puts "[$tap getName] full, its driver cloned onto [$parent getName]"
   return $clone
+}
+
+proc net_above {net levels} {
+  for {set level 0} {$level < $levels && [$net getBTermCount] == 0} {incr level} {
+    set net [[[driver_of $net] findITerm A] getNet]
+  }
+  return $net
 }
 
 proc driver_of {net} {
@@ -144,6 +154,7 @@ foreach bank [get_cells -filter "ref_name == $inverse_table_master || ref_name =
       dict incr counts [driver_of [$iterm getNet]]
     }
     set leaves [dict keys [lsort -stride 2 -index 1 -integer -decreasing $counts]]
+    set taps [lmap leaf $leaves {net_above [[$leaf findITerm A] getNet] $bank_lead_levels}]
   } else {
     set by_distance {}
     foreach leaf $register_leaves {
@@ -151,11 +162,18 @@ foreach bank [get_cells -filter "ref_name == $inverse_table_master || ref_name =
       lappend by_distance [list $leaf [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     }
     set leaves [lmap entry [lsort -integer -index 1 $by_distance] {lindex $entry 0}]
+    set taps [lmap leaf $leaves {[$leaf findITerm A] getNet}]
   }
-  set tap [tap_with_room [lmap leaf $leaves {[$leaf findITerm A] getNet}]]
+  set candidates {}
+  foreach net $taps {
+    if {$net ni $candidates} {
+      lappend candidates $net
+    }
+  }
+  set tap [tap_with_room $candidates]
   set nearest [lindex $leaves 0]
-  foreach leaf $leaves {
-    if {[[$leaf findITerm A] getNet] eq $tap} {
+  foreach leaf $leaves net $taps {
+    if {$net eq $tap} {
       set nearest $leaf
       break
     }
@@ -180,8 +198,8 @@ read_sdc $::env(SDC_FILE)
 read_sdc $flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lassign [report_lane_clock $banks [report_file cts_clock_tree.rpt]] insertion skew bank_skew
-puts [format "tree: insertion %.3f ns, skew %.3f ns, bank %+.3f ns" $insertion $skew $bank_skew]
+lassign [report_lane_clock $banks [report_file cts_clock_tree.rpt]] insertion skew bank_skew bank_lead
+puts [format "tree: insertion %.3f ns, skew %.3f ns, bank %+.3f ns, lead %.3f ns" $insertion $skew $bank_skew $bank_lead]
 
 # TIMING REPAIR
 repair_design
@@ -219,9 +237,14 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter
 
 # REPORTS
 estimate_parasitics -placement
-lassign [report_lane_clock $banks [report_file cts_clock_tree.rpt]] insertion skew bank_skew
-puts [format "tree after repair: insertion %.3f ns, skew %.3f ns, bank %+.3f ns" $insertion $skew $bank_skew]
-if {$insertion > $lane_insertion_limit || $skew > $lane_skew_limit || $bank_skew > $bank_skew_limit} {
+lassign [report_lane_clock $banks [report_file cts_clock_tree.rpt]] insertion skew bank_skew bank_lead
+puts [format "tree after repair: insertion %.3f ns, skew %.3f ns, bank %+.3f ns, lead %.3f ns" \
+  $insertion $skew $bank_skew $bank_lead]
+lassign [report_bank_paths $banks [report_file cts_bank_paths.rpt]] read_setup input_setup input_hold read_hold
+puts [format "banks: read setup %+.3f ns, input setup %+.3f ns, input hold %+.3f ns, read hold %+.3f ns" \
+  $read_setup $input_setup $input_hold $read_hold]
+if {$insertion > $lane_insertion_limit || $skew > $lane_skew_limit || $bank_skew > $bank_skew_limit
+    || $bank_lead > $bank_lead_limit} {
   error "clock tree outside its budget"
 }
 set path_format {-fields {slew capacitance fanout} -digits 3}

@@ -18,8 +18,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner [scaled_spef $::env(PNR_DIR)/final.spef $corner]
 }
 set banks [get_cells -filter "ref_name == $inverse_table_master"]
-lassign [report_lane_clock $banks [report_file final_clock_tree.rpt]] insertion skew bank_skew
-puts [format "tree: insertion %.3f ns, skew %.3f ns, bank %+.3f ns" $insertion $skew $bank_skew]
+lassign [report_lane_clock $banks [report_file final_clock_tree.rpt]] insertion skew bank_skew bank_lead
+puts [format "tree: insertion %.3f ns, skew %.3f ns, bank %+.3f ns, lead %.3f ns" $insertion $skew $bank_skew $bank_lead]
+lassign [report_bank_paths $banks [report_file final_bank_paths.rpt]] read_setup input_setup input_hold read_hold
+puts [format "banks: read setup %+.3f ns, input setup %+.3f ns, input hold %+.3f ns, read hold %+.3f ns" \
+  $read_setup $input_setup $input_hold $read_hold]
 set path_format {-fields {slew capacitance fanout} -digits 3}
 report_checks -path_delay max -group_path_count $report_path_count {*}$path_format > [report_file final_setup.rpt]
 report_checks -path_delay min -group_path_count $report_path_count {*}$path_format > [report_file final_hold.rpt]

@@ -77,6 +77,8 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                ;# the library's fanout limit binds clocks too
 set bank_skew_limit 0.25
+set bank_lead_levels 2                  ;# inverse-table banks clocked ahead of their capture flops
+set bank_lead_limit 0.6                 ;# largest lead that the paths into a bank allow
 set lane_insertion_limit 3.0
 set lane_skew_limit 0.3                 ;# of the 0.7 over both levels, the rest is the top's
 set setup_margin 0.0
