@@ -80,7 +80,7 @@ foreach name [concat $tables $jacobians] {
 }
 
 # HALOS
-cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # CHANNEL MOUTHS
 # Global placement pulls the crossbar and stage logic into the east ends of the

@@ -17,7 +17,6 @@ set inverse_table_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set jacobian_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_halo_x 10.0                   ;# rows are cut this far east and west of every macro
 set macro_halo_y 5.0                    ;# and this far north and south, in front of the pin edges
-set row_min_width 0.0                   ;# row pieces narrower than this are removed
 set macro_gap 20.0                      ;# between the two banks of a row, the only upright way past them
 set back_gap 10.0                       ;# between the backs of J1 and T0/T1
 set band_min_height 40.0                ;# free height that a pin edge must face
