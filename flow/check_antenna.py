@@ -8,6 +8,8 @@ import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
+from netlist import InputError, read_text
+
 DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
 
 # The stricter copy drops the diode flag and instead clears a layer's ratio only
@@ -42,10 +44,7 @@ class CheckError(Exception):
 # STRICTER DECK
 
 def write_deck(kit_deck, path):
-    if not os.path.isfile(kit_deck):
-        raise CheckError(f"kit deck {kit_deck} is missing")
-    with open(kit_deck) as deck:
-        text = deck.read()
+    text = read_text(kit_deck, "kit deck")
     for pattern, replacement in EDITS:
         text, count = re.subn(pattern, replacement, text)
         if count != 1:
@@ -158,7 +157,7 @@ def main():
             os.remove(report)
         seconds = run_klayout(deck, os.path.abspath(args.gds), args.top, report, args.threads, args.timeout, log)
         markers = read_report(report, args.top)
-    except (CheckError, OSError) as error:
+    except (CheckError, InputError, OSError) as error:
         print(f"FAIL antenna {args.top}: {error}")
         return 1
 
