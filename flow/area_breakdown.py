@@ -51,7 +51,7 @@ def read_site(path, name):
 def read_def(path):
     if not os.path.isfile(path):
         raise InputError(f"DEF {path} is missing")
-    dbu, sections = def_sections(path, {"COMPONENTS"})
+    dbu, sections, header = def_sections(path, {"COMPONENTS"}, {"COMPONENTS", "DIEAREA", "ROW", "END"})
     if "COMPONENTS" not in sections:
         raise InputError(f"{path}: no COMPONENTS section")
     components = {}
@@ -59,22 +59,28 @@ def read_def(path):
         if len(entry) < 2:
             raise InputError(f"{path}: cannot read the component {' '.join(entry)}")
         components[entry[0].replace("\\", "")] = entry[1]
-    with open(path) as handle:
-        text = handle.read()
-    if not re.search(r"^END DESIGN\b", text, re.M):
+    if ["END", "DESIGN"] not in header["END"]:
         raise InputError(f"{path}: no END DESIGN, the DEF looks truncated")
-    count = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
-    if not count or len(components) != int(count.group(1)):
+    opening = header["COMPONENTS"][0]
+    count = int(opening[1]) if len(opening) > 2 and opening[1].isdigit() else None
+    if len(components) != count:
         raise InputError(f"{path}: {len(components)} components read, the section gives "
-                         f"{count.group(1) if count else 'no count'}")
-    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    if not die:
+                         f"{'no count' if count is None else count}")
+
+    # OUTLINE
+    if not header["DIEAREA"]:
         raise InputError(f"{path}: no DIEAREA")
-    rows = [(match.group(1), int(match.group(2)), int(match.group(3)))
-            for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M)]
+    corners = [word for word in header["DIEAREA"][0][1:] if word not in ("(", ")", ";")]
+    if len(corners) != 4:
+        raise InputError(f"{path}: cannot read the DIEAREA {' '.join(header['DIEAREA'][0])}")
+    x0, y0, x1, y1 = (int(value) / dbu for value in corners)
+    rows = []
+    for words in header["ROW"]:
+        if len(words) < 10 or words[6] != "DO" or words[8] != "BY":
+            raise InputError(f"{path}: cannot read the row {' '.join(words)}")
+        rows.append((words[2], int(words[7]), int(words[9])))
     if not rows:
         raise InputError(f"{path}: no ROW statements")
-    x0, y0, x1, y1 = (int(value) / dbu for value in die.groups())
     return components, rows, (x1 - x0) * (y1 - y0)
 
 

@@ -222,8 +222,11 @@ def lef_pin_rects(body):
 
 # DEF
 
-def def_sections(path, wanted):
+# A header statement is read from its own line alone, which holds it whole
+# in the router's DEF.
+def def_sections(path, wanted, header=()):
     sections = {}
+    found = defaultdict(list)
     units = None
     current = None
     with open(path) as layout:
@@ -233,6 +236,8 @@ def def_sections(path, wanted):
                 words = stripped.split()
                 if not words:
                     continue
+                if words[0] in header:
+                    found[words[0]].append(words)
                 if words[0] == "UNITS":
                     units = int(words[3])
                 elif words[0] in wanted:
@@ -244,7 +249,7 @@ def def_sections(path, wanted):
                 sections[current].extend(stripped.split())
     if units is None:
         raise CheckError(f"{path}: no UNITS line")
-    return units, sections
+    return units, sections, found
 
 
 def split_entries(tokens):
@@ -720,7 +725,7 @@ def check_level(level, folder, limits_path, tech, macros):
     currents = sorted(glob.glob(os.path.join(folder, "ir", "*.current.csv")))
     if not currents:
         raise CheckError(f"{folder}/ir holds no current file")
-    dbu, sections = def_sections(layout, {"VIAS", "PINS", "SPECIALNETS", "COMPONENTS"})
+    dbu, sections, _ = def_sections(layout, {"VIAS", "PINS", "SPECIALNETS", "COMPONENTS"})
     for name in ("PINS", "SPECIALNETS", "COMPONENTS"):
         if name not in sections:
             raise CheckError(f"{layout} has no {name} section")
