@@ -98,9 +98,8 @@ def read_margins(path):
 # ONE LAYOUT
 
 class Layout:
-    def __init__(self, folder, name, commit, settings):
+    def __init__(self, folder, name, settings):
         self.name = name
-        self.commit = commit
         self.failures = []
         netlist_path = os.path.join(folder, "synth", "bdu_lane.v")
         def_path = os.path.join(folder, "pnr", "5_power.def")
@@ -134,7 +133,6 @@ class Layout:
                 self.macro_area += area
             else:
                 self.area[instance] = area
-        self.masters = self.components
         self.cell_area = sum(self.area.values())
 
         # CELLS AGAINST THE NETLIST
@@ -295,7 +293,6 @@ def main():
         description="Cell area of a lane at the start of placement by unit and class, with the rows it fills.")
     parser.add_argument("--lane", required=True, help="lane build folder holding synth/ and pnr/")
     parser.add_argument("--name", required=True, help="run name for the text")
-    parser.add_argument("--commit", help="commit of the run")
     parser.add_argument("--before", help="earlier lane build folder to put beside it")
     parser.add_argument("--before-name", help="name of the earlier run, required with --before")
     parser.add_argument("--settings", default="flow/lane/settings.tcl")
@@ -308,9 +305,9 @@ def main():
     try:
         layouts = []
         if arguments.before:
-            layouts.append(Layout(arguments.before, arguments.before_name, None,
+            layouts.append(Layout(arguments.before, arguments.before_name,
                                   read_margins(arguments.before_settings or arguments.settings)))
-        layouts.append(Layout(arguments.lane, arguments.name, arguments.commit, read_margins(arguments.settings)))
+        layouts.append(Layout(arguments.lane, arguments.name, read_margins(arguments.settings)))
         output = text(layouts)
     except (InputError, CheckError) as error:
         print(f"area_breakdown: error: {error}", file=sys.stderr)

@@ -38,7 +38,7 @@ margins, macros, halos and bank gaps.
 The tables of 2.0 are in ``area/release_2_0_lane.rst``, written by::
 
    python3 flow/area_breakdown.py --lane /var/cache/glaslyn-rel20b/bdu_lane \
-     --name release-2.0 --commit c61a85a --output runs/area/release_2_0_lane.rst
+     --name release-2.0 --output runs/area/release_2_0_lane.rst
 
 where the folder is the build folder of run ``release-2.0``.
 
@@ -225,7 +225,7 @@ Release 2.1 (run ``release-2.1``, commit 98d0313) starts the lane at
 those of 2.0 were written from the release run's build folder by::
 
    python3 flow/area_breakdown.py --lane /var/cache/glaslyn-rel21/bdu_lane \
-     --name release-2.1 --commit 98d0313 --before /var/cache/glaslyn-rel20b/bdu_lane \
+     --name release-2.1 --before /var/cache/glaslyn-rel20b/bdu_lane \
      --before-name release-2.0 --output runs/area/compare_lane.rst
 
 and ``area/release_2_1_lane.rst`` holds 2.1 alone.
