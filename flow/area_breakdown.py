@@ -8,7 +8,8 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_currents import CheckError, def_sections, read_cell_lefs, split_entries  # noqa: E402
 from netlist import read_text  # noqa: E402
-from power_breakdown import InputError, Graph, Netlist, Units, attribute, classify, propagate, list_table  # noqa: E402
+from power_breakdown import (  # noqa: E402
+    InputError, Graph, Netlist, Units, attribute, classify, propagate, list_table, write_result)
 
 TOLERANCE_UM2 = 0.5
 TARGETS = (0.625, 0.620)
@@ -313,16 +314,7 @@ def main():
         print(f"area_breakdown: error: {error}", file=sys.stderr)
         return 1
     failures = sum((layout.failures for layout in layouts), [])
-    for failure in failures:
-        print(f"area_breakdown: error: {failure}", file=sys.stderr)
-    if failures:
-        return 1
-    if arguments.output:
-        with open(arguments.output, "w") as handle:
-            handle.write(output)
-    else:
-        sys.stdout.write(output)
-    return 0
+    return write_result("area_breakdown", output, failures, arguments.output)
 
 
 if __name__ == "__main__":

@@ -1179,6 +1179,22 @@ class Comparison:
 
 # MAIN
 
+def write_result(program, text, failures, path):
+    for failure in failures:
+        print(f"{program}: error: {failure}", file=sys.stderr)
+    if failures:
+        return 1
+    if path:
+        folder = os.path.dirname(path)
+        if folder:
+            os.makedirs(folder, exist_ok=True)
+        with open(path, "w") as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Power of one sign-off run folder by level, unit, group and register, or of two "
@@ -1215,19 +1231,7 @@ def main():
     except InputError as error:
         print(f"power_breakdown: error: {error}", file=sys.stderr)
         return 1
-    if breakdown.failures:
-        for failure in breakdown.failures:
-            print(f"power_breakdown: error: {failure}", file=sys.stderr)
-        return 1
-    if arguments.output:
-        folder = os.path.dirname(arguments.output)
-        if folder:
-            os.makedirs(folder, exist_ok=True)
-        with open(arguments.output, "w") as handle:
-            handle.write(text)
-    else:
-        sys.stdout.write(text)
-    return 0
+    return write_result("power_breakdown", text, breakdown.failures, arguments.output)
 
 
 if __name__ == "__main__":
