@@ -17,7 +17,7 @@ name = "shift"
 sdc = ["constraints/bdu_top_shift.sdc"]
 
 [power]
-workload = "test=workload +period_ns=8.0"
+workload = "+test=workload +period_ns=8.0"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
