@@ -164,7 +164,7 @@ GRADE_SIGNOFF = build/signoff_8.0ns
 grade-8.0ns:
 	@status=0; \
 	signoff run signoff/bdu_lane.toml -D grade=8.0ns --only slack,power --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
-	signoff run signoff/bdu_top.toml -D grade=8.0ns --only slack,power,goals --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
+	signoff run signoff/bdu_top.toml -D grade=8.0ns --only slack,power,placement,bench,goals --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=build/bdu_top/flat_8.0ns \
 	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast shift_slow shift_fast" || status=1; \
 	exit $$status

@@ -632,7 +632,8 @@ The main-clock budgets at the slow corner are these:
      - 0.7 ns
      - the top's flops are balanced to the lanes' internal latency
    * - lead of an inverse-table bank's ``A_CLK`` over its capture flops
-     - 0.09 to 0.6 ns, derate included, at the 7.2 ns grade
+     - at least 0.09 ns with derate at the slow corner, at most 0.6 ns
+       without derate
      - the inverse-table read below, and the skew over both levels
    * - skew between a Jacobian bank's ``A_CLK`` and its nearest flops
      - 0.25 ns, derate included
@@ -659,7 +660,7 @@ The lead is bounded on both sides:
   bank gains the lead, and hold at the capture flops keeps the fast read of
   about 1.9 ns. The bank pins count in the skew over both levels, which the
   register tree already spends up to about 0.3 ns of, so the largest lead is
-  held to 0.6 ns.
+  held to 0.6 ns. Like the skew it is taken without derate.
 
 The layout's bank path report and the project's clock script give these
 figures for every run. The 256x64 Jacobian read takes 5.15 ns and leaves

@@ -92,11 +92,11 @@ if {$corner eq "slow"} {
 }
 
 # BANK LEAD
-# Each inverse-table bank is clocked ahead of its capture flops. With the
-# derates back on, and counting only the branches below their last common
-# clock pin, the least lead over the 32 flops must cover the read's 7.29 ns at
-# 7.2 ns at the slow corner, and the largest must stay within what the clock
-# skew and the paths into the bank allow.
+# Each inverse-table bank is clocked ahead of its capture flops. The least
+# lead over the 32 flops, with the derates back on and counting only the
+# branches below their last common clock pin, must cover the read's 7.29 ns at
+# 7.2 ns at the slow corner. The largest bounds the skew that the lead adds,
+# so it is taken without derate, midway between early and late, as the skew is.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -157,7 +157,7 @@ foreach bank [get_cells -hierarchical -filter "ref_name == $inverse_table_master
     lassign [arrival $capture] early late
     set pessimism [expr {$common_late - $common_early}]
     set bank_least [expr {min($bank_least, $early - $bank_late + $pessimism)}]
-    set bank_largest [expr {max($bank_largest, $late - $bank_early - $pessimism)}]
+    set bank_largest [expr {max($bank_largest, ($early + $late - $bank_early - $bank_late) / 2)}]
   }
   puts $channel [format "%-60s %2d capture flops, lead %.3f to %.3f ns" [get_full_name $bank] [llength $captures] \
     $bank_least $bank_largest]
@@ -174,7 +174,7 @@ figure {$bank_count == 16} "$corner: $bank_count inverse-table banks"
 set lead_floor [dict get $bank_lead_min $corner]
 figure {[lindex $least_lead 0] >= $lead_floor} [format "%s least bank lead %.3f ns at %s, at least %.2f" \
   $corner [lindex $least_lead 0] [lindex $least_lead 1] $lead_floor]
-figure {[lindex $largest_lead 0] <= $bank_lead_max} [format "%s largest bank lead %.3f ns at %s, at most %.2f" \
+figure {[lindex $largest_lead 0] <= $bank_lead_max} [format "%s largest bank lead without derate %.3f ns at %s, at most %.2f" \
   $corner [lindex $largest_lead 0] [lindex $largest_lead 1] $bank_lead_max]
 
 if {$failures > 0} {

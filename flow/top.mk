@@ -105,7 +105,7 @@ FLAT_CASES ?= func_slow func_fast shift_slow shift_fast
 flat-timing-top:
 	mkdir -p $(FLAT_DIR)
 	status=0; for case in $(FLAT_CASES); do \
-	  FLAT_MODE=$${case%_*} FLAT_CORNER=$${case#*_} $(FLAT_ENV) $(STA) -no_splash -threads $(PNR_THREADS) \
+	  FLAT_MODE=$${case%_*} FLAT_CORNER=$${case##*_} $(FLAT_ENV) $(STA) -no_splash -threads $(PNR_THREADS) \
 	    -exit flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing_$$case.log 2>&1 || status=1; \
 	  grep "^PASS\|^FAIL" $(FLAT_DIR)/flat_timing_$$case.log || status=1; \
 	done; \

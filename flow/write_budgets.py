@@ -338,8 +338,26 @@ def tcl_list(items):
     return "{" + " ".join(items) + "}"
 
 
-def write_ports(config_path, netlist, report_path, output):
+def read_config(config_path):
     config = tomllib.load(open(config_path, "rb"))
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        for name, value in config.get("vars", {}).items():
+            include = include.replace(f"${name}", str(value))
+        if "$" in include:
+            raise Fault(f"{config_path}: include {include} names an unknown variable")
+        for key, value in tomllib.load(open(include, "rb")).items():
+            if isinstance(value, list) and isinstance(config.get(key, []), list):
+                config[key] = config.get(key, []) + value
+            else:
+                config.setdefault(key, value)
+    if "mode" not in config:
+        raise Fault(f"{config_path}: no [[mode]] in it or its includes")
+    return config
+
+
+def write_ports(config_path, netlist, report_path, output):
+    config = read_config(config_path)
     level = os.path.basename(config["files"]["synth"]).removesuffix(".v")
     ports = netlist_ports(netlist, level)
     modes = {mode["name"]: read_mode(config_path, mode, ports) for mode in config["mode"]}
