@@ -94,7 +94,8 @@ names the commit and whether the checkout was clean.
    * - parasitics
      - ``bdu_{top,lane}_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef``
    * - constraints
-     - ``bdu_{top,lane}_{func,shift,interfaces}.sdc``
+     - ``bdu_{top,lane}_{func,shift,interfaces}.sdc``,
+       ``bdu_{top,lane}_func_8.0ns.sdc``
    * - budgets
      - ``bdu_top_ports.tcl``, ``bdu_lane_ports.tcl``,
        ``bdu_top_clock_latency_{slow,fast}.sdc``
@@ -103,6 +104,32 @@ names the commit and whether the checkout was clean.
    * - reports
      - flat timing over both levels in both modes at both corners, the flat
        clock figures, each level's sign-off report
+
+From release 3.0 the one set of layout, abstracts, timing views, netlists
+and parasitics serves two speed grades. They differ only in the period of
+``clk`` in the functional mode, and the chip takes the constraints of the
+grade it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Functional mode
+     - Shift mode
+   * - 138.9 MHz
+     - 7.2 ns
+     - ``bdu_top_func.sdc`` (with ``bdu_top_interfaces.sdc``)
+     - ``bdu_top_shift.sdc``
+   * - 125 MHz
+     - 8.0 ns
+     - ``bdu_top_func_8.0ns.sdc``, which sets ``clk_period`` and reads
+       ``bdu_top_func.sdc``
+     - ``bdu_top_shift.sdc``
+
+The lane's files follow the same pattern. Port budgets, ``hclk`` and the
+shift mode are the same in both grades. The timing views carry no period,
+so one set serves both.
 
 Flat timing reads the top's netlist and SPEF, links each lane instance to
 the lane's netlist and reads the lane's SPEF under it. ``make

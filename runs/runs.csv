@@ -91,3 +91,8 @@ signoff-2.1,2026-12-23,both,signoff,23686,353525,0.563,0.000,0.072,0,0,make sign
 ci-2.1,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of b42bc53 (the release records of 2.1) with an empty HOME: ci 19 passed and 0 failed in 11 min 52 s
 speed-0-lane,2026-12-23,lane,grt,20691,862166,-0.306,-16.52,-0.057,0,,2.1 design (7c1ad6b) with clk at 7.2 ns; synthesis to global route; 128 inverse-table reads fail (placement estimate -0.187 ns); runs/speed.rst
 speed-0-top,2026-12-23,top,grt,1951,,-0.220,-0.72,0.082,0,,2.1 design with clk at 7.2 ns against the 2.1 lane views; only test_mode paths that sign-off never times at 7.2 ns fail; functional worst +0.372 ns; runs/speed.rst
+speed-1-lane,2026-12-23,lane,grt,20691,860148,0.016,0.00,0.015,0,,speed-0 placement with inverse-table banks fed two tree levels above their capture leaf and test ports over five periods in the layout; lead 0.376 ns; read +0.145 ns at the placement estimate; register skew 0.259 ns; runs/speed.rst
+speed-1-top,2026-12-23,top,grt,1951,,0.122,0.00,0.078,0,,speed-0 netlist placed again with test ports over five periods in the layout, 2.1 lane views; functional worst +0.761 ns; runs/speed.rst
+speed-2-lane,2026-12-23,lane,grt,20691,861268,0.26,0.00,0.02,0,,as speed-1 with banks fed three levels above: lead 0.620 ns over the 0.6 ns limit and 0.689 ns of lane skew with the bank pins, leaving nothing of the 0.7 ns for the top; dropped
+ci30a,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of afa0551 (7.2 ns constraints and the lane bank lead) with an empty HOME: ci 19 passed and 0 failed in 15 min 55 s; survivors as before
+record-3.0,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff SIGNOFF_FLAGS=--record in the working folder on b51bf2a; 71 min; exit 1; SIGNOFF PASS lane 29 and top 30 at 7.2 ns with the record written; failed: clock-check-top (largest bank lead 0.678 ns with derate against 0.6), handoff (budget writer found no modes in the configuration), grade-8.0ns (flat corner name and top goals); mended in 050ca28

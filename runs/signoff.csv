@@ -1,34 +1,34 @@
 name,figure,value
 bdu_lane,bench_rays_per_cycle,2
-bdu_lane,bench_window_end_ns,351764
-bdu_lane,bench_window_start_ns,335764
-bdu_lane,cell_area_um2,353525
+bdu_lane,bench_window_end_ns,359600
+bdu_lane,bench_window_start_ns,345200
+bdu_lane,cell_area_um2,357718
 bdu_lane,core_area_um2,1.07613e+06
 bdu_lane,die_area_um2,1.10814e+06
 bdu_lane,excepted_endpoints,258
 bdu_lane,exceptions,6
-bdu_lane,hold_slack_ns,0.069453
-bdu_lane,max_delays_ns,8
-bdu_lane,period_ns,8
-bdu_lane,power_mw,54.8638
-bdu_lane,setup_slack_ns,0.56311
-bdu_lane,synth_cells,20557
+bdu_lane,hold_slack_ns,0.086545
+bdu_lane,max_delays_ns,7.2
+bdu_lane,period_ns,7.2
+bdu_lane,power_mw,61.2619
+bdu_lane,setup_slack_ns,0.153288
+bdu_lane,synth_cells,20685
 bdu_lane,timed_endpoints,9954
-bdu_lane,wire_length_um,1.19343e+06
+bdu_lane,wire_length_um,1.21259e+06
 bdu_top,bench_rays_per_cycle,2
-bdu_top,bench_window_end_ns,351764
-bdu_top,bench_window_start_ns,335764
-bdu_top,cell_area_um2,69977.8
+bdu_top,bench_window_end_ns,359600
+bdu_top,bench_window_start_ns,345200
+bdu_top,cell_area_um2,70175.5
 bdu_top,core_area_um2,4.93627e+06
 bdu_top,die_area_um2,4.93627e+06
 bdu_top,die_aspect,1.33346
 bdu_top,excepted_endpoints,924
 bdu_top,exceptions,10
-bdu_top,hold_slack_ns,0.07233
-bdu_top,max_delays_ns,8
-bdu_top,period_ns,8
-bdu_top,power_mw,226.773
-bdu_top,setup_slack_ns,0.660715
-bdu_top,synth_cells,1945
+bdu_top,hold_slack_ns,0.072795
+bdu_top,max_delays_ns,7.2
+bdu_top,period_ns,7.2
+bdu_top,power_mw,253.143
+bdu_top,setup_slack_ns,0.609589
+bdu_top,synth_cells,1925
 bdu_top,timed_endpoints,4052
-bdu_top,wire_length_um,700696
+bdu_top,wire_length_um,697493

@@ -234,3 +234,127 @@ Synthesis of the top reports 7.2 ns missed by 2.06 ns (2.1: 8.0 ns missed by
 ``scan_out``, a shift-mode path that the layout leaves out and sign-off times
 at 40 ns. The top's logic met at every stage in the functional view, so this
 was left as it is.
+
+Fixes at global route
+---------------------
+
+Trial speed-1 took the placed lane of speed-0 through the new clock tree
+stage and global route, and placed the top again with the layout's new test
+port timing, against the same lane views.
+
+- Bank lead. The four inverse-table banks' buffers landed on one net two
+  levels above their capture leaves, with a lead of 0.37 ns at the slow
+  corner and 0.15 ns at the fast one, as estimated. The 128 read captures
+  went from -0.187 ns (TNS -14.36 ns) to +0.145 ns at the placement
+  estimate, and from -0.306 to +0.016 ns at the global route's own.
+  Setup into the banks kept 3.5 ns, hold into the table banks went from
+  -0.057 to +0.12 ns, and hold at the capture flops kept 2.05 ns. No cells
+  were added.
+- Test ports. The top's layout figures went from -0.220 ns (TNS -0.72 ns)
+  to +0.122 ns at global route, and its functional worst from +0.372 to
+  +0.761 ns, because placement no longer chased the ``test_mode`` paths.
+  The lane's placement no longer showed the ``scan_en`` paths at -0.85 ns.
+
+.. list-table:: Worst functional slack by class at global route (ns)
+   :header-rows: 1
+
+   * - Class
+     - speed-0
+     - speed-1
+   * - lane: inverse-table read (128 endpoints)
+     - -0.187 (128 failing)
+     - +0.145
+   * - lane: ``u_interp`` register to register
+     - -0.086 (2 failing)
+     - +0.140
+   * - lane: stages, register to register
+     - +0.530
+     - +0.371
+   * - lane: Jacobian read
+     - +0.784
+     - +0.792
+   * - lane: ports to registers
+     - +1.165
+     - +1.140
+   * - top: ``u_registers`` (counters)
+     - +0.372
+     - +1.090
+   * - top: lane outputs to egress ports
+     - +0.426
+     - +0.761
+   * - top: ports to lane inputs
+     - +0.918
+     - +1.153
+
+Tried and dropped: trial speed-2 fed the banks from three levels above
+their leaves. The read had +0.28 ns at global route, but the lead reached
+0.62 ns, over the 0.6 ns limit, and the lane's skew over its registers and
+bank pins reached 0.689 ns, which leaves nothing of the 0.7 ns over both
+levels for the top. Two levels it is.
+
+The clock script's new lead check was run on the release-2.1 sign-off
+outputs and fails there, as it must: ``FAIL slow least bank lead -0.069 ns
+at u_lane3/u_gather.g_bank[0].u_sram.u_mem, at least 0.09``. A least lead
+of -0.069 ns puts the read at -0.16 ns at 7.2 ns, as 2.1's path report
+gives.
+
+Whole run record-3.0
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the working folder on b51bf2a
+(the fixes above and the script clean-up) rebuilt both levels at 7.2 ns in
+71 minutes. Sign-off gave ``SIGNOFF PASS`` at both levels (lane 29 passed,
+top 30) and wrote runs/signoff.csv. Three of our own steps failed and were
+mended in 050ca28, after the run:
+
+- ``clock-check-top`` failed the largest bank lead, 0.678 ns with derate
+  against 0.6 ns. The bound comes from the skew over both levels, which is
+  measured without derate, so the lead's upper bound is now taken the same
+  way: 0.584 ns on the same outputs, a pass with 0.016 ns to spare. The
+  least lead, with derate, was 0.251 ns against the read's 0.09 ns.
+- ``handoff`` stopped in the budget writer, which read the modes from the
+  configuration itself and not from the grade file it now includes.
+- ``grade-8.0ns`` split the flat case ``func_8.0ns_slow`` at its first
+  underscore, and asked for the top's goals without the checks that measure
+  the outline and the bench.
+
+.. list-table:: record-3.0 at 7.2 ns
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+     - Flat
+   * - setup, slow (ns)
+     - +0.153
+     - +0.610
+     - +0.153 func, +3.099 shift
+   * - hold, fast (ns)
+     - +0.087
+     - +0.073
+     - +0.059 func, +0.059 shift
+   * - power, workload at 138.9 MHz (mW)
+     - 61.26
+     - 253.14 (unit)
+     -
+   * - IR drop (our check)
+     - 0.0877%
+     - 0.2691%
+     - 0.357% of 3%
+   * - clock
+     - insertion 1.32 ns, skew 0.249 ns
+     -
+     - insertion 2.262 ns, skew 0.590 ns slow, 0.246 ns fast
+
+The lane's worst setup path is the inverse-table read (the layout's final
+bank report: read +0.152 ns, setup into the banks +3.16 ns, hold into them
++0.11 ns, read hold +1.99 ns). The unit's 253.14 mW at 138.9 MHz is 11.6%
+over 2.1's 226.77 mW at 125 MHz, against 11.1% for the frequency alone. The
+lane at 8.0 ns on the same layout draws 55.13 mW (2.1: 54.86 mW), from the
+lane run of grade-8.0ns in record-3.0. The top's IR drop is 0.269% at the
+138.9 MHz currents, back near 2.0's figure, since the new placement has no
+pin overlap on the spine's last rail stretch (runs/top_ir_drop.rst).
+
+Not done in this session: the release run and the second sign-off run of a
+release commit, and the 125 MHz figures of the top and flat timing at
+8.0 ns, which the grade run gives once the fixes above are in.
