@@ -11,6 +11,19 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
+## Speed grade 7.2 ns (in progress)
+
+The next release, 3.0, closes the same design at 7.2 ns (138.9 MHz) as
+well as 125 MHz, with the same function, ports and outline. runs/speed.rst
+gives the study, the fixes (each inverse-table bank clocked about 0.37 ns
+ahead of its capture flops, and the test ports timed over the shift period
+in the layout) and the first whole run. In run `record-3.0` sign-off passed
+at both levels at 7.2 ns (lane setup +0.153 ns, hold +0.087 ns; top
++0.610/+0.073 ns; unit 253.14 mW at 138.9 MHz), and three of our own steps
+failed and have been mended since. No release run of 3.0 has been made, so
+release 2.1 below is the current hand-off. `constraints/*_func_8.0ns.sdc`
+and `make grade-8.0ns` give the 125 MHz grade.
+
 ## Release 2.1
 
 Release 2.1 takes back the lane area that the stage bypass of 2.0 added.
@@ -345,7 +358,7 @@ metal ratio up to 220 against the limit of 200 (runs/antenna_top.rst).
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, tables and accuracy report |
 | `tests/` | lane unit bench, four-state and scan shift benches, vectors in `tests/cases/` |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and check scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations and the locked limits |
