@@ -96,3 +96,4 @@ speed-1-top,2026-12-23,top,grt,1951,,0.122,0.00,0.078,0,,speed-0 netlist placed 
 speed-2-lane,2026-12-23,lane,grt,20691,861268,0.26,0.00,0.02,0,,as speed-1 with banks fed three levels above: lead 0.620 ns over the 0.6 ns limit and 0.689 ns of lane skew with the bank pins, leaving nothing of the 0.7 ns for the top; dropped
 ci30a,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of afa0551 (7.2 ns constraints and the lane bank lead) with an empty HOME: ci 19 passed and 0 failed in 15 min 55 s; survivors as before
 record-3.0,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff SIGNOFF_FLAGS=--record in the working folder on b51bf2a; 71 min; exit 1; SIGNOFF PASS lane 29 and top 30 at 7.2 ns with the record written; failed: clock-check-top (largest bank lead 0.678 ns with derate against 0.6), handoff (budget writer found no modes in the configuration), grade-8.0ns (flat corner name and top goals); mended in 050ca28
+grade-8.0ns-a,2026-12-23,both,signoff,,,0.953,0.000,0.059,,,make grade-8.0ns on the record-3.0 layout with 050ca28: lane +0.953/+0.087 ns and 55.13 mW; top +1.410/+0.073 ns; flat func +0.953/+0.059 ns; top power 7.33 mW counted without the lanes, so its pass of the 240 mW goal is a miss, listed open in runs/speed.rst

@@ -358,3 +358,17 @@ pin overlap on the spine's last rail stretch (runs/top_ir_drop.rst).
 Not done in this session: the release run and the second sign-off run of a
 release commit, and the 125 MHz figures of the top and flat timing at
 8.0 ns, which the grade run gives once the fixes above are in.
+
+Grade run after the fixes
+-------------------------
+
+``make grade-8.0ns`` on the record-3.0 layout with 050ca28 (run
+grade-8.0ns-a) timed the same layout at 8.0 ns: lane setup +0.953 ns and
+hold +0.087 ns, lane power 55.13 mW; top setup +1.410 ns, hold +0.073 ns;
+flat func +0.953 ns setup at slow and +0.059 ns hold at fast. It is a miss
+for power: the top run reported 7.33 mW and passed the 240 mW goal on it,
+because it did not count the lanes (its note says the lane's power is only
+what Liberty states), so the lane run named under ``report`` in the 8.0 ns
+grade file was not taken up. That pass is not a measure of the unit, and
+the 125 MHz power goal stays unshown. By arithmetic only, 7.33 + 4 x 55.13
+is about 227.8 mW. The grade run must be mended before release 3.0.

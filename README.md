@@ -20,7 +20,7 @@ ahead of its capture flops, and the test ports timed over the shift period
 in the layout) and the first whole run. In run `record-3.0` sign-off passed
 at both levels at 7.2 ns (lane setup +0.153 ns, hold +0.087 ns; top
 +0.610/+0.073 ns; unit 253.14 mW at 138.9 MHz), and three of our own steps
-failed and have been mended since. No release run of 3.0 has been made, so
+failed and have been mended since. The 125 MHz grade run does not yet count the lanes in the unit's power, so the 240 mW goal at 125 MHz is not shown (runs/speed.rst). No release run of 3.0 has been made, so
 release 2.1 below is the current hand-off. `constraints/*_func_8.0ns.sdc`
 and `make grade-8.0ns` give the 125 MHz grade.
 
