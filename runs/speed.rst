@@ -346,6 +346,29 @@ mended in 050ca28, after the run:
      -
      - insertion 2.262 ns, skew 0.590 ns slow, 0.246 ns fast
 
+Sign-off lines of the run (``make signoff`` output, shortened)::
+
+   PASS  slack        39 of 39 items passed, 129 s
+   PASS  clocks       10 of 10 items passed, 196 s
+   PASS  drc          3 of 3 items passed, 1075 s
+   SIGNOFF PASS bdu_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        48 of 48 items passed, 94 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS bdu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   func   slow  setup WNS    0.153 TNS    0.000  hold WNS    0.258 TNS    0.000
+   func   fast  setup WNS    2.385 TNS    0.000  hold WNS    0.059 TNS    0.000
+
+.. image:: speed/lane_placed_record_3_0.png
+   :width: 320
+.. image:: speed/lane_routed_record_3_0.png
+   :width: 320
+.. image:: speed/top_routed_record_3_0.png
+   :width: 320
+
+The pictures are of record-3.0: the lane placed and routed (Metal5 only),
+and the routed top. The floorplan is that of 2.1.
+
 The lane's worst setup path is the inverse-table read (the layout's final
 bank report: read +0.152 ns, setup into the banks +3.16 ns, hold into them
 +0.11 ns, read hold +1.99 ns). The unit's 253.14 mW at 138.9 MHz is 11.6%

@@ -24,6 +24,22 @@ failed and have been mended since. The 125 MHz grade run does not yet count the 
 release 2.1 below is the current hand-off. `constraints/*_func_8.0ns.sdc`
 and `make grade-8.0ns` give the 125 MHz grade.
 
+| Target at 7.2 ns | Limit | 2.1 at 8.0 ns (`release-2.1`, 98d0313) | `record-3.0` (b51bf2a) |
+|---|---|---|---|
+| Setup, slow corner | met at every level and flat | +0.563 lane, +0.661 top, +0.563 flat | +0.153 lane, +0.610 top, +0.153 flat |
+| Hold, fast corner | met | +0.069 lane, +0.072 top, +0.072 flat | +0.087 lane, +0.073 top, +0.059 flat |
+| Sign-off | SIGNOFF PASS at the release bars | PASS | PASS without the release bars; no release run yet |
+| Insertion, skew | 5.1 ns, 0.7 ns | 2.141, 0.200 ns | 2.262, 0.590 ns |
+| Inverse-table bank lead | at least 0.09 ns with derate, at most 0.6 ns without | not clocked ahead | 0.251 to 0.584 ns (check mended after the run) |
+| Lane utilization | 62% +- 2, at most 62.5% | 61.3% | 62.0% (`ci30a`, afa0551) |
+| Unit power, workload | recorded at 138.9 MHz; at most 240 mW at 125 MHz | 226.77 mW at 125 MHz | 253.14 mW at 138.9 MHz; 125 MHz not yet shown |
+| IR drop | 3% (lane 2%, top 1%) | 0.785% | 0.357% |
+| Top ports and outline | equal to 1.1 | equal | equal |
+
+Open: the release run and a second sign-off clone of a release commit,
+the unit's power at 125 MHz, and a whole run with the checks mended after
+`record-3.0`.
+
 ## Release 2.1
 
 Release 2.1 takes back the lane area that the stage bypass of 2.0 added.
