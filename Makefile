@@ -159,14 +159,17 @@ signoff:
 
 # 125 MHZ GRADE
 # The same layout timed at 8.0 ns: each level's slack and power from sign-off
-# runs of that grade, the unit's power against its goal, and flat timing.
+# runs of that grade, the unit's power against its goal, and flat timing of
+# the functional mode, since the shift mode is the same in both grades. The
+# lane runs whole, because the top counts a lane's power only from a lane run
+# that passed.
 GRADE_SIGNOFF = build/signoff_8.0ns
 grade-8.0ns:
 	@status=0; \
-	signoff run signoff/bdu_lane.toml -D grade=8.0ns --only slack,power --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
+	signoff run signoff/bdu_lane.toml -D grade=8.0ns --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
 	signoff run signoff/bdu_top.toml -D grade=8.0ns --only slack,power,placement,bench,goals --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=build/bdu_top/flat_8.0ns \
-	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast shift_slow shift_fast" || status=1; \
+	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast" || status=1; \
 	exit $$status
 
 # RELEASE
