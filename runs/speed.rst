@@ -395,3 +395,12 @@ what Liberty states), so the lane run named under ``report`` in the 8.0 ns
 grade file was not taken up. That pass is not a measure of the unit, and
 the 125 MHz power goal stays unshown. By arithmetic only, 7.33 + 4 x 55.13
 is about 227.8 mW. The grade run must be mended before release 3.0.
+
+The lane's grade run was then made whole (run grade-8.0ns-b, 22 min 48 s).
+The top then counted each lane at 55.13 mW, and the unit reads 227.83 mW at
+125 MHz on the 3.0 layout, within the 240 mW goal (2.1: 226.77 mW). The run
+still exits 1: the lane's 8.0 ns run fails ``sdc`` (``target/clk: 8 ns (at
+most 7.2)``) and ``record`` (period, power and setup against the 7.2 ns
+record), which a run of the other grade must. These two failures are open:
+the grade run needs a variant name of its own, so that they can stand as
+pending rows of that variant, before make signoff can pass.

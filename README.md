@@ -20,7 +20,7 @@ ahead of its capture flops, and the test ports timed over the shift period
 in the layout) and the first whole run. In run `record-3.0` sign-off passed
 at both levels at 7.2 ns (lane setup +0.153 ns, hold +0.087 ns; top
 +0.610/+0.073 ns; unit 253.14 mW at 138.9 MHz), and three of our own steps
-failed and have been mended since. The 125 MHz grade run does not yet count the lanes in the unit's power, so the 240 mW goal at 125 MHz is not shown (runs/speed.rst). No release run of 3.0 has been made, so
+failed and have been mended since. The 125 MHz grade run gives 227.83 mW for the unit, but exits 1 on two checks that a run of the other grade fails by construction (runs/speed.rst). No release run of 3.0 has been made, so
 release 2.1 below is the current hand-off. `constraints/*_func_8.0ns.sdc`
 and `make grade-8.0ns` give the 125 MHz grade.
 
@@ -32,13 +32,14 @@ and `make grade-8.0ns` give the 125 MHz grade.
 | Insertion, skew | 5.1 ns, 0.7 ns | 2.141, 0.200 ns | 2.262, 0.590 ns |
 | Inverse-table bank lead | at least 0.09 ns with derate, at most 0.6 ns without | not clocked ahead | 0.251 to 0.584 ns (check mended after the run) |
 | Lane utilization | 62% +- 2, at most 62.5% | 61.3% | 62.0% (`ci30a`, afa0551) |
-| Unit power, workload | recorded at 138.9 MHz; at most 240 mW at 125 MHz | 226.77 mW at 125 MHz | 253.14 mW at 138.9 MHz; 125 MHz not yet shown |
+| Unit power, workload | recorded at 138.9 MHz; at most 240 mW at 125 MHz | 226.77 mW at 125 MHz | 253.14 mW at 138.9 MHz; 227.83 mW at 125 MHz (`grade-8.0ns-b`) |
 | IR drop | 3% (lane 2%, top 1%) | 0.785% | 0.357% |
 | Top ports and outline | equal to 1.1 | equal | equal |
 
-Open: the release run and a second sign-off clone of a release commit,
-the unit's power at 125 MHz, and a whole run with the checks mended after
-`record-3.0`.
+Open: the release run and a second sign-off clone of a release commit, a
+whole run with the checks mended after `record-3.0`, and a variant name for
+the 8.0 ns grade run, whose lane run fails `sdc` and `record` against the
+7.2 ns target and record.
 
 ## Release 2.1
 
