@@ -163,10 +163,19 @@ signoff:
 # the functional mode, since the shift mode is the same in both grades. The
 # lane runs whole, because the top counts a lane's power only from a lane run
 # that passed.
+# The grade's runs have names of their own (bdu_lane-8.0ns, bdu_top-8.0ns),
+# and design descriptions with clk at 8.0 ns, written here from the committed
+# ones. --record in SIGNOFF_FLAGS records the grade's figures too.
 GRADE_SIGNOFF = build/signoff_8.0ns
-grade-8.0ns:
+GRADE_DESIGNS = build/designs/bdu_lane_8.0ns.json build/designs/bdu_top_8.0ns.json
+GRADE_FLAGS = $(filter --record,$(SIGNOFF_FLAGS))
+build/designs/%_8.0ns.json: designs/%.json flow/grade_design.py
+	mkdir -p $(dir $@)
+	python3 flow/grade_design.py $< $@ --period 8.0
+
+grade-8.0ns: $(GRADE_DESIGNS)
 	@status=0; \
-	signoff run signoff/bdu_lane.toml -D grade=8.0ns --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
+	signoff run signoff/bdu_lane.toml -D grade=8.0ns $(GRADE_FLAGS) --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
 	signoff run signoff/bdu_top.toml -D grade=8.0ns --only slack,power,placement,bench,goals --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=build/bdu_top/flat_8.0ns \
 	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast" || status=1; \

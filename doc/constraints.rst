@@ -28,7 +28,11 @@ the period of ``clk`` in the functional mode:
      - ``make grade-8.0ns`` (``-D grade=8.0ns``)
 
 A file of the 125 MHz grade sets ``clk_period`` to 8.0 and reads the
-release grade's file. The shift files and every port budget are the same
+release grade's file. Sign-off runs of that grade have names of their own,
+``bdu_lane-8.0ns`` and ``bdu_top-8.0ns``, whose design descriptions
+``flow/grade_design.py`` writes from the committed ones with ``clk``, its
+target and the workload's period at 8.0 ns, so that each grade is held to
+its own target and its own rows in runs/signoff.csv. The shift files and every port budget are the same
 in both grades. The bounds of one functional period (``rst_n`` and the
 crossings) follow ``clk_period`` in the functional files and stay at
 7.2 ns in the shift files, which covers both grades.

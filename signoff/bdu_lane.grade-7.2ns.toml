@@ -1,3 +1,6 @@
+# The release grade, under the configuration's own name.
+design = "designs/bdu_lane.json"
+
 # MODES
 [[mode]]
 name = "func"

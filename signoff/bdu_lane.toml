@@ -1,5 +1,4 @@
 include = ["signoff/bdu_lane.limits.toml", "signoff/bdu_lane.grade-$grade.toml"]
-design = "designs/bdu_lane.json"
 
 # SPEED GRADE
 # The release grade runs clk at 7.2 ns; -D grade=8.0ns times the same layout at 125 MHz.

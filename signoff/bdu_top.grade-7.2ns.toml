@@ -1,3 +1,6 @@
+# The release grade, under the configuration's own name.
+design = "designs/bdu_top.json"
+
 # LANE
 [[macro]]
 name = "bdu_lane"

@@ -1,3 +1,10 @@
+# The 125 MHz grade runs under a name of its own, so that its figures are
+# recorded apart from the release grade's. Its design description is the
+# committed one with clk and the workload at 8.0 ns, written by
+# flow/grade_design.py before the run (make grade-8.0ns).
+name = "bdu_top-8.0ns"
+design = "build/designs/bdu_top_8.0ns.json"
+
 # LANE
 [[macro]]
 name = "bdu_lane"

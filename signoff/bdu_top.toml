@@ -1,5 +1,4 @@
 include = ["signoff/bdu_top.limits.toml", "signoff/bdu_top.grade-$grade.toml"]
-design = "designs/bdu_top.json"
 
 # SPEED GRADE
 # The release grade runs clk at 7.2 ns; -D grade=8.0ns times the same layout at 125 MHz.
