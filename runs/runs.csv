@@ -98,3 +98,4 @@ ci30a,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of afa0551 (7.2 ns cons
 record-3.0,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff SIGNOFF_FLAGS=--record in the working folder on b51bf2a; 71 min; exit 1; SIGNOFF PASS lane 29 and top 30 at 7.2 ns with the record written; failed: clock-check-top (largest bank lead 0.678 ns with derate against 0.6), handoff (budget writer found no modes in the configuration), grade-8.0ns (flat corner name and top goals); mended in 050ca28
 grade-8.0ns-a,2026-12-23,both,signoff,,,0.953,0.000,0.059,,,make grade-8.0ns on the record-3.0 layout with 050ca28: lane +0.953/+0.087 ns and 55.13 mW; top +1.410/+0.073 ns; flat func +0.953/+0.059 ns; top power 7.33 mW counted without the lanes, so its pass of the 240 mW goal is a miss, listed open in runs/speed.rst
 grade-8.0ns-b,2026-12-23,both,signoff,,,0.953,0.000,0.059,,,make grade-8.0ns with the whole lane run (a257f5a) on the record-3.0 layout: unit 227.83 mW at 125 MHz with the lanes counted (goal 240 mW passed); lane 55.13 mW; flat func 8.0 ns +0.953/+0.059 ns; exit 1 because the lane's 8.0 ns run fails sdc (period 8 against target_ns 7.2) and record (figures against the 7.2 ns record) by construction; 22 min 48 s
+grade-8.0ns-c,2026-12-23,both,signoff,20685,357718,0.953,0.000,0.059,,,make grade-8.0ns SIGNOFF_FLAGS=--record on the record-3.0 layout with 2c1e95b (grade runs named bdu_lane-8.0ns and bdu_top-8.0ns): SIGNOFF PASS bdu_lane-8.0ns (29 passed; its 16 figures written to runs/signoff.csv; sdc passed against its own 8.0 ns target); top --only slack,power,placement,bench,goals 5 passed with the unit at 227.83 mW (goal 240 mW); flat func 8.0 ns +0.953/+0.059 ns; exit 0 in 26 min 8 s

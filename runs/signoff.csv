@@ -15,6 +15,22 @@ bdu_lane,setup_slack_ns,0.153288
 bdu_lane,synth_cells,20685
 bdu_lane,timed_endpoints,9954
 bdu_lane,wire_length_um,1.21259e+06
+bdu_lane-8.0ns,bench_rays_per_cycle,2
+bdu_lane-8.0ns,bench_window_end_ns,351764
+bdu_lane-8.0ns,bench_window_start_ns,335764
+bdu_lane-8.0ns,cell_area_um2,357718
+bdu_lane-8.0ns,core_area_um2,1.07613e+06
+bdu_lane-8.0ns,die_area_um2,1.10814e+06
+bdu_lane-8.0ns,excepted_endpoints,258
+bdu_lane-8.0ns,exceptions,6
+bdu_lane-8.0ns,hold_slack_ns,0.086545
+bdu_lane-8.0ns,max_delays_ns,7.2
+bdu_lane-8.0ns,period_ns,8
+bdu_lane-8.0ns,power_mw,55.1253
+bdu_lane-8.0ns,setup_slack_ns,0.953288
+bdu_lane-8.0ns,synth_cells,20685
+bdu_lane-8.0ns,timed_endpoints,9954
+bdu_lane-8.0ns,wire_length_um,1.21259e+06
 bdu_top,bench_rays_per_cycle,2
 bdu_top,bench_window_end_ns,359600
 bdu_top,bench_window_start_ns,345200
