@@ -401,6 +401,16 @@ The top then counted each lane at 55.13 mW, and the unit reads 227.83 mW at
 125 MHz on the 3.0 layout, within the 240 mW goal (2.1: 226.77 mW). The run
 still exits 1: the lane's 8.0 ns run fails ``sdc`` (``target/clk: 8 ns (at
 most 7.2)``) and ``record`` (period, power and setup against the 7.2 ns
-record), which a run of the other grade must. These two failures are open:
-the grade run needs a variant name of its own, so that they can stand as
-pending rows of that variant, before make signoff can pass.
+record), which a run of the other grade must. These two failures were open after that run.
+
+In 2c1e95b the grade's runs got names of their own, ``bdu_lane-8.0ns`` and
+``bdu_top-8.0ns``, with design descriptions that ``flow/grade_design.py``
+writes from the committed ones with ``clk``, its target and the workload's
+period at 8.0 ns. The 8.0 ns grade is then held to its own target (the
+period of the specification, 8.0 ns) and its own rows in runs/signoff.csv,
+and the release grade's target and record are untouched. ``make grade-8.0ns
+SIGNOFF_FLAGS=--record`` on the same layout (run grade-8.0ns-c, 26 min 8 s,
+exit 0) gave ``SIGNOFF PASS bdu_lane-8.0ns`` (29 passed, ``sdc`` among
+them) and wrote that name's 16 figures, and the unit again read 227.83 mW
+at 125 MHz. The lane's grade run still repeats the whole lane sign-off, DRC
+included, so that the top counts the lane's power at 8.0 ns.
