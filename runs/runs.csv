@@ -99,3 +99,6 @@ record-3.0,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signo
 grade-8.0ns-a,2026-12-23,both,signoff,,,0.953,0.000,0.059,,,make grade-8.0ns on the record-3.0 layout with 050ca28: lane +0.953/+0.087 ns and 55.13 mW; top +1.410/+0.073 ns; flat func +0.953/+0.059 ns; top power 7.33 mW counted without the lanes, so its pass of the 240 mW goal is a miss, listed open in runs/speed.rst
 grade-8.0ns-b,2026-12-23,both,signoff,,,0.953,0.000,0.059,,,make grade-8.0ns with the whole lane run (a257f5a) on the record-3.0 layout: unit 227.83 mW at 125 MHz with the lanes counted (goal 240 mW passed); lane 55.13 mW; flat func 8.0 ns +0.953/+0.059 ns; exit 1 because the lane's 8.0 ns run fails sdc (period 8 against target_ns 7.2) and record (figures against the 7.2 ns record) by construction; 22 min 48 s
 grade-8.0ns-c,2026-12-23,both,signoff,20685,357718,0.953,0.000,0.059,,,make grade-8.0ns SIGNOFF_FLAGS=--record on the record-3.0 layout with 2c1e95b (grade runs named bdu_lane-8.0ns and bdu_top-8.0ns): SIGNOFF PASS bdu_lane-8.0ns (29 passed; its 16 figures written to runs/signoff.csv; sdc passed against its own 8.0 ns target); top --only slack,power,placement,bench,goals 5 passed with the unit at 227.83 mW (goal 240 mW); flat func 8.0 ns +0.953/+0.059 ns; exit 0 in 26 min 8 s
+release-3.0,2026-12-23,both,release,20685,357718,0.153,0.000,0.087,0,0,make release in a fresh clone of c8eaf09 with an empty build folder and an empty HOME: SIGNOFF PASS at the release bars at 7.2 ns for the lane (30 passed) and the top (31 passed); every check of ours passed; 125 MHz grade SIGNOFF PASS bdu_lane-8.0ns (30 passed) and the unit at 227.83 mW; exit 0 in 49 min 42 s
+signoff-3.0,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of c8eaf09 with an empty build folder and an empty HOME: the same verdicts and figures as release-3.0 with the lane's extra DRC rules (drc 803 s); the same GDS bytes at both levels; exit 0 in 54 min 59 s
+path-classes-3.0,2026-12-23,both,grt,,,0.023,0.000,,,,make path-classes-lane (8_grt and final) and path-classes-top (6_grt and final) on the release-3.0 build: no failing class; lane worst +0.023 u_interp at global route and +0.123 the inverse-table read at final; top worst +0.454 lane to egress port

@@ -414,3 +414,155 @@ exit 0) gave ``SIGNOFF PASS bdu_lane-8.0ns`` (29 passed, ``sdc`` among
 them) and wrote that name's 16 figures, and the unit again read 227.83 mW
 at 125 MHz. The lane's grade run still repeats the whole lane sign-off, DRC
 included, so that the top counts the lane's power at 8.0 ns.
+
+Release 3.0
+-----------
+
+``make release`` in a fresh clone of c8eaf09 with an empty build folder and
+an empty HOME (run release-3.0, 49 min 42 s, exit 0) gave ``SIGNOFF PASS``
+at the release bars at 7.2 ns for the lane (30 passed) and the top (31
+passed), with every check of ours, and the 125 MHz grade as its last step.
+``make signoff`` in a second fresh clone (run signoff-3.0) gave the same
+verdicts, figures and GDS bytes (runs/release_3_0.rst). Its figures equal
+those of record-3.0 above.
+
+.. list-table:: Release 3.0, both grades on the one layout
+   :header-rows: 1
+
+   * - Figure
+     - 7.2 ns (138.9 MHz)
+     - 8.0 ns (125 MHz)
+   * - lane setup, slow / hold, fast (ns)
+     - +0.153 / +0.087
+     - +0.953 / +0.087
+   * - top setup, slow / hold, fast (ns)
+     - +0.610 / +0.073
+     - +1.410 / +0.073
+   * - flat func: setup slow, hold slow, setup fast, hold fast (ns)
+     - +0.153, +0.258, +2.385, +0.059
+     - +0.953, +0.258, +3.185, +0.059
+   * - flat shift (40 ns in both grades): setup slow, hold fast (ns)
+     - +3.099, +0.059
+     - the same
+   * - power on the workload, typical corner: lane / unit (mW)
+     - 61.26 / 253.14 (recorded)
+     - 55.13 / 227.83 (goal at most 240)
+   * - sign-off
+     - ``SIGNOFF PASS`` at the release bars at both levels
+     - ``SIGNOFF PASS bdu_lane-8.0ns`` (30 passed); the top's slack,
+       power, placement, bench and goals (5 passed) on the 7.2 ns
+       sign-off's layout
+
+The unit's 253.14 mW at 138.9 MHz is 11.6% over 2.1's 226.77 mW at
+125 MHz, where the frequency alone gives 11.1% (251.97 mW). The rest,
+1.2 mW, is the 3.0 layout's own: at 125 MHz it draws 227.83 mW, 1.06 mW
+more than 2.1 (the lane 55.13 against 54.86 mW, with 20,685 synthesized
+cells against 20,557). That difference was not broken down further.
+
+Worst paths by class, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst functional slack at 7.2 ns by class, from ``make path-classes-lane``
+and ``make path-classes-top`` (the layout's placement estimate of the saved
+stage, as in the tables of speed-0), for the 2.1 design at 7.2 ns
+(speed-0), after the two fixes (speed-1) and in release-3.0 after global
+route and on the final routed database. The last column is sign-off's
+worst with extracted parasitics.
+
+.. list-table:: Worst functional slack by class at 7.2 ns (ns)
+   :header-rows: 1
+
+   * - Class
+     - speed-0, global route
+     - speed-1, global route
+     - release-3.0, global route
+     - release-3.0, final
+     - release-3.0, sign-off
+   * - lane: inverse-table read (128 endpoints)
+     - -0.187 (128 failing, TNS -14.36)
+     - +0.145
+     - +0.123
+     - +0.123
+     - +0.153, the lane's worst
+   * - lane: ``u_interp`` register to register
+     - -0.086 (2 failing)
+     - +0.140
+     - +0.023
+     - +0.161
+     -
+   * - lane: ``g_stage[0]`` register to register
+     - +0.641
+     - +0.371 (both stages)
+     - +0.472
+     - +0.472
+     -
+   * - lane: ``g_stage[1]`` register to register
+     - +0.530
+     - +0.371 (both stages)
+     - +0.549
+     - +0.549
+     -
+   * - lane: Jacobian read
+     - +0.784
+     - +0.792
+     - +0.835
+     - +0.835
+     -
+   * - lane: ``u_table`` register to register
+     - +0.962
+     -
+     - +1.057
+     - +1.057
+     -
+   * - lane: ports to registers (lane level)
+     - +1.165
+     - +1.140
+     - +1.172
+     - +1.074
+     -
+   * - top: lane outputs to egress ports
+     - +0.426
+     - +0.761
+     - +0.454
+     - +0.454
+     -
+   * - top: ``u_registers`` (counters)
+     - +0.372
+     - +1.090
+     - +0.594
+     - +0.594
+     - +0.610, the top's worst
+   * - top: ports to lane inputs
+     - +0.918
+     - +1.153
+     - +0.935
+     - +0.935
+     -
+   * - top: registers to ports
+     - +1.466
+     -
+     - +1.417
+     - +1.417
+     -
+   * - top: ``u_ingress`` ports to registers
+     - +1.876
+     -
+     - +1.837
+     - +1.837
+     -
+
+Empty cells were not listed in that run's tables. At this estimate the
+top's final figures equal its global route ones. No class fails at any
+stage of release-3.0. Sign-off's worst path is the inverse-table read in
+the lane (``u_gather.g_bank[3].u_sram.u_mem`` to ``bank_capture[23]``) and
+a counter of the register block at the top (``discarded_count[0]`` to
+``discarded_count[31]``).
+
+The inverse-table read gained 0.31 ns at the placement estimate (-0.187 to
++0.123 ns), and in speed-1 0.32 ns at the global route's own timing (-0.306
+to +0.016 ns), against the estimated 0.35 to 0.45 ns of clocking each bank
+two levels ahead; the read remains the lane's limit. The top's counter and
+egress paths kept less than speed-1 had: speed-1 was placed against the
+lane views of 2.1, and release-3.0 was synthesized and placed against the
+3.0 lane's own views. The cause of the difference between the two
+placements was not traced; both meet with 0.45 ns or more at the estimate.

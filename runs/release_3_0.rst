@@ -1,0 +1,156 @@
+Release run of 3.0
+==================
+
+Release 3.0 closes the unit at 7.2 ns (138.9 MHz) with the function,
+latency, outlines, ports, budgets and bench of 2.1, and gives the 125 MHz
+grade as the same layout timed at 8.0 ns (runs/speed.rst). Commit c8eaf09
+holds the design, every script and the sign-off records of both grades.
+Later commits hold only the records of the runs below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - ``release-3.0``
+     - ``make release`` in a fresh clone of c8eaf09, with an empty build
+       folder and an empty HOME (``env -i`` with PATH and the kit's
+       variables only)
+     - exit 0 in 49 min 42 s; ``SIGNOFF PASS`` at the release bars for the
+       lane (30 passed) and the top (31 passed); every check of ours
+       passed, the 125 MHz grade among them
+   * - ``signoff-3.0``
+     - ``make signoff`` in a second fresh clone of c8eaf09, with an empty
+       build folder and an empty HOME, started four minutes later
+     - exit 0 in 54 min 59 s; ``SIGNOFF PASS`` for the lane (30 passed, the
+       kit's extra DRC rules included, drc in 803 s) and the top (31
+       passed); every check of ours and the 125 MHz grade passed, with the
+       same figures as the release run
+
+Both runs went on one machine side by side. Their logs hold the same lines
+of every check, figures included, once the times and the build folder's
+name are taken out and the lines sorted (the hand-off's views run three at
+a time, so their order differs).
+
+Both clones streamed the same GDS of each level, byte for byte (lane
+sha256 0036931c..., top 0b807167...). Of the hand-off's other files, the
+LEF, netlists, constraints, budgets, scan description and the lane's
+timing views are equal byte for byte; the SPEF differ only in their
+``*DATE`` line; the top's slow and fast timing views of both modes (four
+of its six) hold the same lines but list the two setup arcs of ``rst_n``
+(to ``clk`` and to ``hclk``) in the other order in one run, and its typical
+views are equal. The sign-off reports differ in times and paths. The layout
+pictures in doc/ were drawn from the release run's build folder. The records ``record-3.0`` and
+``grade-8.0ns-c`` (runs/speed.rst) wrote the rows of runs/signoff.csv that
+both runs compared their figures with.
+
+Sign-off
+--------
+
+From the log of ``release-3.0``::
+
+   SIGNOFF PASS bdu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... synth_cells=20685 ... power_mw=61.262 period_ns=7.2 setup_slack_ns=0.15329 hold_slack_ns=0.086545 ...
+   PASS  drc          3 of 3 items passed, 424 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bdu_top: 31 passed; not applicable: frozen, rebuilt, faults
+   figures: ... synth_cells=1925 ... power_mw=253.14 period_ns=7.2 setup_slack_ns=0.60959 hold_slack_ns=0.072795 ...
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+
+At 7.2 ns the top's goals are the locked die area, its aspect and the
+throughput; the power goal of at most 240 mW belongs to the 125 MHz grade,
+below, and the 138.9 MHz power is recorded.
+
+Checks of ours
+--------------
+
+From the same log::
+
+   PASS utilization                        62.0% of 522816 um2 of rows (target 62% +- 2)
+   floorplan check passed                                             (lane)
+   all checks passed                                                  (top floorplan)
+   PASS every row point within 139.8 um of a group, limit 150       (lane, 23 groups)
+   PASS every row point within 133.8 um of a group, limit 150       (top, 31 groups)
+   coverage  9809 of 9809 flops on chains, 0 on none; 123 spare flops off the chains
+   SCAN PASS                                                          (18 chains)
+   XPROP PASS                                                         (RTL and synthesized netlists)
+   PASS func slow setup WNS 0.153 ns     PASS func fast hold WNS 0.059 ns
+   PASS shift slow setup WNS 3.099 ns    PASS shift fast hold WNS 0.059 ns
+   PASS slow insertion 2.262 ns at u_lane2/u_gather.g_bank[1].bank_capture[15]$_DFF_P_/CLK, at most 5.1
+   PASS slow skew 0.590 ns, ..., at most 0.7      PASS fast skew 0.246 ns, ..., at most 0.7
+   PASS slow top to u_lane0 clock pin 0.854 ns, at most 1.8   (0.854 to 0.858 ns over the four)
+   PASS slow least bank lead 0.251 ns at u_lane2/u_gather.g_bank[3].u_sram.u_mem, at least 0.09
+   PASS slow largest bank lead without derate 0.584 ns at u_lane0/u_gather.g_bank[1].u_sram.u_mem, at most 0.60
+   PASS fast least bank lead 0.096 ns ..., at least -0.25
+   PASS ir drop sum 0.0877 + 0.2691 = 0.3568% of 3%
+   bdu_top: 0 markers from the stricter antenna deck in 503 s on 4 threads, metal ratios allowed up to 220
+   PASS build/bdu_top/views/bdu_top_func_slow.lib: 874 arcs compared, 0 off (and the five other views)
+   abstract checks passed
+   PASS outline 2565.6 x 1924.02 um, 295 pins, 368 pin shapes equal to the reference
+   PORTS PASS
+
+The hand-off's manifest names commit c8eaf09 with a clean tree, and its
+constraints hold both grades (``bdu_{top,lane}_func.sdc`` at 7.2 ns and
+``bdu_{top,lane}_func_8.0ns.sdc`` at 8.0 ns, with the shift and interface
+files). The lane's floorplan check is now a step of the sign-off run, so
+its utilization figure is the release run's own.
+
+The 125 MHz grade
+-----------------
+
+The last step of the same run, ``make grade-8.0ns``, timed the released
+layout at 8.0 ns::
+
+   SIGNOFF PASS bdu_lane-8.0ns: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... power_mw=55.125 period_ns=8 setup_slack_ns=0.95329 hold_slack_ns=0.086545 ...
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=227.83 period_ns=8 setup_slack_ns=1.4096 hold_slack_ns=0.072795 die_aspect=1.3335
+   SIGNOFF PARTIAL bdu_top-8.0ns (not signed off): 5 passed; not run: lock, design, ...
+   PASS func_8.0ns slow setup WNS 0.953 ns     PASS func_8.0ns slow hold WNS 0.258 ns
+   PASS func_8.0ns fast setup WNS 3.185 ns     PASS func_8.0ns fast hold WNS 0.059 ns
+
+The top's grade run is partial by design: it runs only slack, power,
+placement, bench and goals (the power goal of 240 mW among the goals), as
+the layout, its DRC, LVS and every other check are those of the 7.2 ns
+sign-off above. The lane's grade run is whole, because the top counts a
+lane's power only from a lane run that passed. The shift mode runs at
+40 ns in both grades, so its flat figures above serve both.
+
+Figures that moved
+------------------
+
+Against release 2.1 at 8.0 ns (runs/release_2_1.rst):
+
+- Setup: lane +0.563 to +0.153 ns and top +0.661 to +0.610 ns, now at
+  7.2 ns. The lane's worst path is the inverse-table read, as the read
+  budget of runs/speed.rst foresaw; at 8.0 ns the same layout has
+  +0.953 ns in the lane and +1.410 ns at the top.
+- Clock: insertion 2.141 to 2.262 ns and skew over both levels 0.200 to
+  0.590 ns at the slow corner, since each inverse-table bank is now clocked
+  0.25 to 0.58 ns ahead of its capture flops and the skew counts the banks'
+  clock pins. The bank-to-capture bound of 0.25 ns of 2.1 is replaced by
+  the lead's bounds of the plan (at least 0.09 ns with derate, at most
+  0.6 ns without).
+- Power: the unit draws 253.14 mW at 138.9 MHz and 227.83 mW at 125 MHz
+  on the workload (2.1: 226.77 mW at 125 MHz); the lane 61.26 and
+  55.13 mW (2.1: 54.86 mW).
+- IR drop: the top's share fell from 0.711% to 0.269% at the 138.9 MHz
+  currents (runs/top_ir_drop.rst), the lane's rose from 0.074% to 0.088%.
+- Shift mode: flat setup +3.504 to +3.099 ns against the 40 ns period.
+- The lane synthesizes to 20,685 cells (2.1: 20,557) and the top to 1,925
+  (2.1: 1,945). The lane starts placement at 62.0% of its rows (2.1:
+  61.3%), within 62% +- 2 and under 62.5%.
+
+Not run or left open
+--------------------
+
+- The kit's extra DRC rules did not run on the lane in the release run,
+  whose bars leave them out above 10,000 cells; see ``signoff-3.0`` for the
+  run that includes them on the same GDS.
+- The open items of README, "Closed and open", stand.
