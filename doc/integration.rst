@@ -8,23 +8,26 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-The hand-off is release 2.1, revision 2 of the unit built from RTL at both
-levels (Glaslyn-BDU plan, section "Revisions"), with the lane area of
-release 2.0 taken back (run record "Lane area at the start of placement").
-Its ports, registers, function, latency, clocks, budgets, pins and outline
-are those of release 1.1, so the chip's floorplan does not change. ``make
-check-ports`` compares every pin's layer, shape and place and the outline
-with the 1.1 abstract and finds them equal. The cells, their places, the
-clock tree and the wiring are new, and so are the lanes' layouts.
+The hand-off is release 3.0, the unit of release 2.1 closed at 7.2 ns
+(138.9 MHz), whose one layout also serves a 125 MHz grade with the 8.0 ns
+constraints (section "Hand-off" below). Its ports, registers, function,
+latency, budgets, pins and outline are those of release 1.1, so the chip's
+floorplan does not change. ``make check-ports`` compares every pin's layer,
+shape and place and the outline with the 1.1 abstract and finds them equal.
+The cells, their places, the clock tree and the wiring are new, and so are
+the lanes' layouts: each inverse-table bank is clocked ahead of its capture
+flops, so the clock skew over both levels is larger than in 2.1 (Glaslyn-BDU
+plan, section "Clocking").
 
 Every figure names the run that gave it, by its name in the run table. The
-figures of the table below come from the run ``release-2.1`` (run record
-"Release run of 2.1"), in which ``make release`` rebuilt both levels, signed
-them off at the release bars and built the hand-off, budgets and scan
-description included. Unless another run is named, every other figure in
+figures of the table below come from the run ``release-3.0`` (run record
+"Release run of 3.0"), in which ``make release`` rebuilt both levels, signed
+them off at the release bars, built the hand-off, budgets and scan
+description included, and timed the same layout at 8.0 ns. Unless another run is named, every other figure in
 these notes comes from the release run ``release-1.0`` (run record "Release
 run of 1.0") and is of the 1.0 top. The table shows how far 2.0 and 2.1
-moved each.
+moved each. The releases up to 2.1 run ``clk`` at 8.0 ns; the 3.0 column
+gives 7.2 ns first and the 125 MHz grade after it.
 
 .. list-table::
    :header-rows: 1
@@ -33,37 +36,46 @@ moved each.
      - ``release-1.1``
      - ``release-2.0``
      - ``release-2.1``
+     - ``release-3.0``
    * - sign-off setup and hold slack of the top, func
      - +1.069 ns, +0.112 ns
      - +1.395 ns, +0.070 ns
      - +0.661 ns, +0.072 ns
+     - +0.610 ns, +0.073 ns; at 8.0 ns +1.410 ns, +0.073 ns
    * - flat timing, func, setup slow and hold fast
      - +0.633 ns, +0.082 ns
      - +0.597 ns, +0.072 ns
      - +0.563 ns, +0.072 ns
+     - +0.153 ns, +0.059 ns; at 8.0 ns +0.953 ns, +0.059 ns
    * - flat timing, shift, setup slow and hold fast
      - +4.047 ns, +0.098 ns
      - +4.787 ns, +0.072 ns
      - +3.504 ns, +0.072 ns
+     - +3.099 ns, +0.059 ns (both grades)
    * - clock insertion and skew over both levels
      - 2.427 ns, 0.228/0.097 ns
      - 2.367 ns, 0.309/0.130 ns
      - 2.141 ns, 0.200/0.088 ns
+     - 2.262 ns, 0.590/0.246 ns
    * - top to lane clock pin, slow corner
      - 0.813 to 0.814 ns (``release-1.0``)
      - 0.823 to 0.829 ns
      - 0.853 to 0.864 ns
+     - 0.854 to 0.858 ns
    * - static IR drop, lane and top
      - 0.065% + 0.233%
      - 0.073% + 0.268%
      - 0.074% + 0.711%
+     - 0.088% + 0.269% (138.9 MHz currents)
    * - power on the workload, typical corner
      - 258.37 mW
      - 228.14 mW
      - 226.77 mW
+     - 253.14 mW at 138.9 MHz, 227.83 mW at 125 MHz
    * - scan flops on the 18 chains
      - 9,301
      - 9,841
+     - 9,809
      - 9,809
 
 Hand-off

@@ -2,7 +2,8 @@
 
 Glaslyn-BDU is the basis decomposition unit of a photon-counting CT module
 processor. It turns the three energy-bin log counts of every detector ray
-into water and bone path lengths, two rays per cycle at 125 MHz, in IHP
+into water and bone path lengths, two rays per cycle at 138.9 MHz (clk
+7.2 ns) or, in the 125 MHz grade of the same layout, at 125 MHz, in IHP
 SG13G2. Each of four lanes (`bdu_lane`, one per sensor tile) interpolates a
 start estimate in its tile's 16x16x8 inverse table and refines it with two
 Gauss-Newton stages. The top (`bdu_top`) steers rays to the lanes by tile
@@ -11,35 +12,121 @@ for the tables and status.
 
 <img src="doc/top_routed.png" width="360" alt="Routed top with the four lanes around the spine">
 
-## Speed grade 7.2 ns (in progress)
+## Release 3.0
 
-The next release, 3.0, closes the same design at 7.2 ns (138.9 MHz) as
-well as 125 MHz, with the same function, ports and outline. runs/speed.rst
-gives the study, the fixes (each inverse-table bank clocked about 0.37 ns
-ahead of its capture flops, and the test ports timed over the shift period
-in the layout) and the first whole run. In run `record-3.0` sign-off passed
-at both levels at 7.2 ns (lane setup +0.153 ns, hold +0.087 ns; top
-+0.610/+0.073 ns; unit 253.14 mW at 138.9 MHz), and three of our own steps
-failed and have been mended since. The 125 MHz grade run gives 227.83 mW for the unit, but exits 1 on two checks that a run of the other grade fails by construction (runs/speed.rst). No release run of 3.0 has been made, so
-release 2.1 below is the current hand-off. `constraints/*_func_8.0ns.sdc`
-and `make grade-8.0ns` give the 125 MHz grade.
+Release 3.0 closes the unit at 7.2 ns (138.9 MHz), with the function,
+latency, ports, outlines, budgets and locked bench of 2.1, and the same
+layout serves a 125 MHz grade with the 8.0 ns constraints. No RTL changed.
+runs/speed.rst gives the study, the fixes with their estimates and
+measured gains, what was tried and dropped, and the worst paths by class
+before and after.
 
-| Target at 7.2 ns | Limit | 2.1 at 8.0 ns (`release-2.1`, 98d0313) | `record-3.0` (b51bf2a) |
+- The inverse-table read needs 7.36 ns as 2.1 clocks it (6.73 ns of access
+  with the late derate, the scan flop's 0.32 ns setup and 0.24 ns
+  uncertainty). Each inverse-table bank's clock buffer is now driven from
+  two levels of the lane's tree above its capture flops' leaf, so that the
+  bank leads them by 0.25 to 0.58 ns at the slow corner. The read went from
+  -0.187 ns (128 failing endpoints) to +0.153 ns at sign-off, and stays the
+  lane's worst path. `make clock-check-top` holds the lead to at least
+  0.09 ns with derate and at most 0.6 ns without, in place of 2.1's bound of
+  0.25 ns on the bank's lag.
+- The layout times `test_mode` and `scan_en` over five periods (36 ns,
+  within the 40 ns shift clock), since sign-off holds both in every mode;
+  at one period placement and repair had spent themselves on paths that
+  sign-off never times at 7.2 ns.
+- The floorplan checks of both levels are steps of `make signoff`, so the
+  release run gives its own utilization (62.0%), and the scripts named in
+  the review of 2.1 were mended before the release commit.
+- The top's IR drop of 2.1 (0.711%) came from how the analysis joins two
+  pairs of abutting cell pin shapes that overlap by 10 nm, not from a gap
+  in the grid (runs/top_ir_drop.rst). The 3.0 placement has no such overlap
+  at that point, and the top reads 0.269% at the 138.9 MHz currents.
+
+Release 3.0 is commit c8eaf09, which its release run built. In the run
+`release-3.0` (runs/release_3_0.rst), `make release` in a fresh clone with
+an empty build folder and an empty HOME gave `SIGNOFF PASS` at the release
+bars at 7.2 ns for the lane (30 passed) and the top (31 passed), and every
+check of ours passed, the 125 MHz grade among them (49 min 42 s, exit 0).
+`make signoff` in a second fresh clone of the same commit (run
+`signoff-3.0`, 54 min 59 s, exit 0) gave the same verdicts and figures,
+with the lane's extra DRC rules included, and the same GDS bytes at both
+levels. The commits after c8eaf09 hold only the records of these runs.
+
+Timing figures are at the slow corner (1.08 V, 125 C) for setup and the fast
+corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
+3.0 column comes from `release-3.0` and the 2.1 column from `release-2.1`.
+
+| Target | Limit at 7.2 ns | 2.1 at 8.0 ns (98d0313) | 3.0 at 7.2 ns (c8eaf09) | Source |
+|---|---|---|---|---|
+| Main clock `clk`, setup | 7.2 ns, 0.24 ns uncertainty | +0.563 ns lane, +0.661 ns top, +0.563 ns flat | +0.153 ns lane, +0.610 ns top, +0.153 ns flat | sign-off runs, `make flat-timing-top` |
+| Main clock, hold | 0.05 ns uncertainty | +0.069 ns lane, +0.072 ns top, +0.072 ns flat | +0.087 ns lane, +0.073 ns top, +0.059 ns flat | the same |
+| Sign-off | `SIGNOFF PASS` at the release bars | lane 30, top 31 passed | lane 30, top 31 passed | release sign-off |
+| Fabric clock `hclk` | 20.0 ns, 0.40 ns uncertainty | met | met in every mode and corner | top sign-off (slack) |
+| Scan shift mode | 40 ns | setup +3.504 ns, hold +0.072 ns flat | setup +3.099 ns, hold +0.059 ns flat | `make flat-timing-top` |
+| Port budgets | in 3.2 ns, out 4.0 ns (absolute), AHB-Lite 9.0 ns | met | met | top sign-off (sdc, slack) |
+| Insertion | 5.1 ns | 2.141 ns | 2.262 ns | `make clock-check-top` |
+| Skew over both levels, without derate | 0.7 ns | 0.200 ns slow, 0.088 ns fast | 0.590 ns slow, 0.246 ns fast | `make clock-check-top` |
+| Inverse-table bank and its capture flops | 2.1: lag at most 0.25 ns; 3.0: lead at least 0.09 ns with derate, at most 0.6 ns without | lag 0.173 ns | lead 0.251 to 0.584 ns slow, 0.096 to 0.220 ns fast | `make clock-check-top` |
+| Top to lane clock pin | 1.8 ns | 0.853 to 0.864 ns | 0.854 to 0.858 ns | `make clock-check-top` |
+| Static IR drop | 3% (lane 2.0%, top 1.0%) | 0.074% + 0.711% = 0.785% | 0.088% + 0.269% = 0.357% (138.9 MHz currents) | `make check-currents` |
+| Unit power, workload, typical corner | recorded at 138.9 MHz | 226.77 mW at 125 MHz | 253.14 mW at 138.9 MHz | top sign-off (power) |
+| Lane power, the same | recorded | 54.86 mW | 61.26 mW | lane sign-off (power) |
+| Lane utilization at the start of placement | 62% +- 2, at most 62.5% | 61.3% | 62.0% of 522,816 um2 | `make check-floorplan-lane` in the release run |
+| Signal layers | Metal1 to Metal5 | met | Metal1 to Metal5 at both levels | sign-off routing check |
+| Throughput | 2.0 rays per cycle | 2.000 | 2.000 | testbench workload run |
+| Outlines | lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um | met | the same | sign-off goals |
+| Top ports and outline | equal to the 1.1 abstract | equal | 295 pins, 368 pin shapes and the outline equal | `make check-ports` |
+| Function | locked testbench at both levels, latency 30 cycles | pass | every bench run passes on RTL and netlists (15 items at the lane, 16 at the top) | sign-off bench, gatesim, equiv |
+| Scan | 18 chains | 9,809 flops | 9,809 flops, every chain shifts | `make scan-shift` |
+| Antennas across the lane edge | ratio up to 220 may stand | no marker | no marker | `make antenna-top` |
+| Spare cells within reach | about 150 um | 141.4 um lane, 135.5 um top | 139.8 um lane (23 groups), 133.8 um top (31 groups) | `make check-spares-lane`, `make check-spares-top` |
+| Router violations, DRC, LVS | none, at the release bars | 0 at both levels | 0 at both levels | release sign-off |
+
+The 125 MHz grade is the same GDS, LEF, Liberty, netlists and SPEF, timed
+with `constraints/*_func_8.0ns.sdc` (doc/integration.rst). Its figures come
+from the last step of `release-3.0`, `make grade-8.0ns` on the released
+layout:
+
+| Figure at 8.0 ns | Limit | 2.1 (`release-2.1`) | 3.0 (`release-3.0`) |
 |---|---|---|---|
-| Setup, slow corner | met at every level and flat | +0.563 lane, +0.661 top, +0.563 flat | +0.153 lane, +0.610 top, +0.153 flat |
-| Hold, fast corner | met | +0.069 lane, +0.072 top, +0.072 flat | +0.087 lane, +0.073 top, +0.059 flat |
-| Sign-off | SIGNOFF PASS at the release bars | PASS | PASS without the release bars; no release run yet |
-| Insertion, skew | 5.1 ns, 0.7 ns | 2.141, 0.200 ns | 2.262, 0.590 ns |
-| Inverse-table bank lead | at least 0.09 ns with derate, at most 0.6 ns without | not clocked ahead | 0.251 to 0.584 ns (check mended after the run) |
-| Lane utilization | 62% +- 2, at most 62.5% | 61.3% | 62.0% (`ci30a`, afa0551) |
-| Unit power, workload | recorded at 138.9 MHz; at most 240 mW at 125 MHz | 226.77 mW at 125 MHz | 253.14 mW at 138.9 MHz; 227.83 mW at 125 MHz (`grade-8.0ns-b`) |
-| IR drop | 3% (lane 2%, top 1%) | 0.785% | 0.357% |
-| Top ports and outline | equal to 1.1 | equal | equal |
+| Setup, slow | met | +0.563 ns lane, +0.661 ns top, +0.563 ns flat | +0.953 ns lane, +1.410 ns top, +0.953 ns flat |
+| Hold, fast | met | +0.069 ns lane, +0.072 ns top, +0.072 ns flat | +0.087 ns lane, +0.073 ns top, +0.059 ns flat |
+| Shift mode, flat | 40 ns | +3.504 / +0.072 ns | +3.099 / +0.059 ns, as at 7.2 ns |
+| Unit power, workload, typical corner | at most 240 mW | 226.77 mW | 227.83 mW |
+| Lane power | recorded | 54.86 mW | 55.13 mW |
+| Sign-off | | `SIGNOFF PASS` | `SIGNOFF PASS bdu_lane-8.0ns` (30 passed); the top's slack, power, placement, bench and goals, 5 passed |
 
-Open: the release run and a second sign-off clone of a release commit, a
-whole run with the checks mended after `record-3.0`, and a variant name for
-the 8.0 ns grade run, whose lane run fails `sdc` and `record` against the
-7.2 ns target and record.
+The unit's 253.14 mW at 138.9 MHz is 11.6% over 2.1 at 125 MHz, where the
+frequency alone gives 11.1% (251.97 mW); at 125 MHz the 3.0 layout draws
+1.06 mW more than 2.1. The lane synthesizes to 20,685 cells with 2,285
+flops (2.1: 20,557 and 2,285), and the top to 1,925 cells (2.1: 1,945). The
+hand-off views of 3.0 come from `make handoff` in the release run; their
+model check passed with 874 arcs in each func view and 910 in each shift
+view, 0 off, and its manifest names c8eaf09 with a clean tree.
+
+Open for 3.0, besides the standing items below:
+
+- The clock's skew over both levels is 0.590 ns of the 0.7 ns limit at the
+  slow corner, and the largest bank lead 0.584 ns of its 0.6 ns bound,
+  since the skew counts the banks' clock pins that now lead on purpose.
+  A later change to the lane's tree has little room there.
+- The lane's grade run repeats the whole lane sign-off, DRC included
+  (about 10.5 minutes of the release run), only so that the top counts the
+  lane's power at 8.0 ns. The top's grade run is partial by design
+  (`SIGNOFF PARTIAL bdu_top-8.0ns`), since every other check is that of
+  the 7.2 ns sign-off of the same layout.
+- In the lane's grade run, sign-off notes that the design description's
+  flow SDC, the 7.2 ns file with which the layout was made, is not among
+  the 8.0 ns grade's modes.
+- The top's slow and fast timing views of the two clones hold the same
+  arcs, but list the two setup arcs of `rst_n` in another order, so their
+  bytes differ; the GDS, LEF, netlists and the lane's views are equal byte
+  for byte.
+- The hand-off's budget writer (`flow/write_budgets.py`) resolves the
+  sign-off configuration's included grade file with code of its own
+  (variables in the file name, lists joined), beside sign-off's own reading
+  of the same file. It was run on the 7.2 ns grade only; a change to how
+  sign-off reads includes would not reach it.
 
 ## Release 2.1
 
@@ -320,8 +407,17 @@ top needs no group added after placement; one netlist reader for the power
 breakdown and the scan chain tracer (`flow/netlist.py`), with the same
 tables and chains byte for byte.
 
+Closed for 3.0: the unit at 7.2 ns at both levels at the release bars,
+flat in both modes at both corners, with every other target of 2.1 held;
+the 125 MHz grade on the same layout with its own sign-off name and rows
+(`bdu_lane-8.0ns`, `bdu_top-8.0ns`) and the unit at 227.83 mW against
+240 mW; the constraints of both grades in the hand-off; the floorplan checks
+of both levels as steps of `make signoff`; the cause of 2.1's top IR drop;
+the script clean-up named in the review of 2.1.
+
 Open:
 
+- The items listed under "Release 3.0" above.
 - Metal density was not checked (sign-off prints "density was not checked"),
   and no metal fill is inserted. The chip's fill must cover the block
   (doc/integration.rst, "Fill, density and antennas").
@@ -338,13 +434,14 @@ Open:
 - The release bars leave the kit's extra DRC rules out of the lane, which
   has over 10,000 cells. They passed on the same lane GDS, equal byte for
   byte, in `signoff-2.0`, not in the release run.
-- The inverse-table read keeps +0.64 ns in the flow's timing after routing,
-  against +0.86 ns in 2.0, because the banks' clock pins are no longer
-  clocked a buffer ahead of their capture flops (runs/area.rst, "Clock
-  tree").
-- The top's IR drop is 0.711% of its 1% share, against 0.268% in 2.0, at one
-  Metal1 rail beside the egress port buffers at the east edge of the spine.
-  The grid did not change; the rail carries more of the buffers.
+- The inverse-table read is the lane's worst path at 7.2 ns (+0.153 ns at
+  sign-off in 3.0), and its bank must lead its capture flops by 0.09 to
+  0.6 ns (runs/speed.rst). Release 2.1 kept +0.64 ns on it at 8.0 ns.
+- The top's IR drop of 2.1, 0.711% of its 1% share, came from how the
+  analysis joins abutting cell pin shapes that overlap by 10 nm, not from
+  the grid (runs/top_ir_drop.rst). It is 0.269% in 3.0; the analysis can
+  show such a step again wherever a placement puts such an overlap where
+  the rail's current is large.
 - Two area candidates were not taken (runs/area.rst): sharing the bank
   address flops that hold equal values, which would take them out of their
   banks' pin strips, and carrying the bypassed thicknesses in the bins' side
@@ -402,6 +499,10 @@ command counts as signed off.
 | `make scan-shift` | shifts a pattern through all 18 scan chains of the routed unit |
 | `make xprop` | four-state simulation with no control output unknown after reset |
 | `make handoff` | the unit's abstract and timing views with their check against flat timing, budgets, scan description, GDS, LEF, Liberty, netlists, SPEF and SDC, into `build/handoff/` with a manifest naming the commit |
+| `make grade-8.0ns` | the 125 MHz grade of the same layout: the lane's whole sign-off and the top's slack, power, placement, bench and goals at 8.0 ns under the names `bdu_lane-8.0ns` and `bdu_top-8.0ns`, and flat timing of the functional mode; `SIGNOFF_FLAGS=--record` records the grade's figures |
+| `make check-floorplan-lane`, `make check-floorplan-top`, `make check-ports` | the floorplan checks of each level (the lane's start utilization among them) and the top's pins and outline against the 1.1 abstract |
+| `make flat-timing-top`, `make clock-check-top`, `make check-currents` | flat timing over both levels in both modes at both corners, the clock figures over both levels (insertion, skew, bank lead) and the static IR drop and current density |
+| `make path-classes-lane`, `make path-classes-top` | every functional endpoint within 3 ns of failing on a saved stage (`PATH_STAGE`, `TOP_PATH_STAGE`; global route by default), by unit and path class |
 
 Make reruns a stage when the content of its inputs changes, not their
 dates. `flow/content_dates.py` keeps the hash and date of every source file
