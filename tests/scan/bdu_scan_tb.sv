@@ -43,6 +43,13 @@ module bdu_scan_tb;
   logic        hreadyout;
   logic        hresp;
 
+  // The layout's timing of test_mode and scan_en rests on this check.
+  bdu_test_port_check u_test_port_check (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
+  );
+
   bdu_top dut (
     .clk       (clk),
     .rst_n     (1'b1),
@@ -262,6 +269,9 @@ module bdu_scan_tb;
     $display("INFO %0d of %0d samples unknown before the chains had filled", unknown_samples(), filling_samples());
     for (int c = 0; c < CHAINS; c++)
       report_chain(c);
+    u_test_port_check.report();
+    if (u_test_port_check.failures != 0 || u_test_port_check.judged == 0)
+      failures++;
     if (failures == 0) begin
       $display("SCAN PASS");
       $finish;
