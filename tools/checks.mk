@@ -34,4 +34,18 @@ test-lane-unit:
 	  grep -qx "BENCH PASS" $(LANE_UNIT_DIR)/sim.log || { tail -5 $(LANE_UNIT_DIR)/sim.log; echo "lane unit bench: no BENCH PASS line"; exit 1; }
 	@tail -2 $(LANE_UNIT_DIR)/sim.log
 
-.PHONY: xprop xprop-gates test-lane-unit
+# TEST PORT CHECK
+# The scan bench's check of test_mode and scan_en alone, on changes inside clk periods
+# of 40, 36 and 7.2 ns: it must pass the first two and fail the third.
+TEST_PORT_DIR ?= build/test_port_check
+
+test-port-check:
+	@mkdir -p $(TEST_PORT_DIR)
+	@rm -f $(TEST_PORT_DIR)/sim.log
+	TMPDIR=/tmp timeout 60 $(SIM) sim -f tests/scan/port_check.f --top bdu_test_port_check_tb --seed 1 \
+	  > $(TEST_PORT_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E "^(INFO|FAIL|CHECK)" $(TEST_PORT_DIR)/sim.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(TEST_PORT_DIR)/sim.log; echo "test-port-check: simulator exit $$status"; exit 1; fi; \
+	  grep -qx "CHECK PASS" $(TEST_PORT_DIR)/sim.log || { echo "test-port-check: no CHECK PASS line"; exit 1; }
+
+.PHONY: xprop xprop-gates test-lane-unit test-port-check

@@ -34,7 +34,8 @@ $(SCAN_DIR)/bdu_top.v: $(SCAN_TOP_DB) flow/write_netlist.tcl
 # The chain lengths come from tracing the netlists, unless SCAN_CHAINS names a
 # file of plusargs to expect instead. The simulation runs even when the trace
 # fails, so that a broken chain also shows in the shift.
-scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan/trace_chains.py tests/scan/bdu_scan_tb.sv
+scan-shift: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan/trace_chains.py tests/scan/bdu_scan_tb.sv \
+  tests/scan/bdu_test_port_check.sv
 	@mkdir -p $(SCAN_RUN_DIR)
 	@rm -f $(SCAN_RUN_DIR)/trace.log $(SCAN_RUN_DIR)/sim.log
 	@python3 tests/scan/trace_chains.py --top bdu_top --models $(SCAN_MODELS) --output $(SCAN_RUN_DIR)/chains.f \
