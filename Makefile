@@ -120,7 +120,7 @@ check-spares-top: $(TOP_DIR)/pnr/final.def
 # CONTINUOUS INTEGRATION
 # Each step is its own make call, so that the top is synthesized after the lane's views
 # exist, and every step runs even when an earlier one fails.
-CI_STEPS = test test-lane-unit xprop \
+CI_STEPS = test test-lane-unit xprop test-port-check \
   place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane check-spares-lane \
   equiv-lane-layout synth-top place-top check-floorplan-top early-top-layout final-top check-route-top \
   check-spares-top equiv-top-layout

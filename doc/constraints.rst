@@ -193,6 +193,15 @@ short, which repair could not close, and made the lane's placement chase
 ``scan_en`` paths (runs/speed.rst). The layout also leaves out ``scan_en``
 to ``scan_out``, which only the shift mode times.
 
+The five periods hold only where either port changes inside a ``clk``
+period of at least 36 ns, from the rising edge before the change to the
+rising edge after it, as in the shift clock's 40 ns; the chip must change
+them only while ``clk`` runs that slowly (Glaslyn-BDU integration notes,
+"Test"). The scan shift bench asserts this on every change of either port
+(``tests/scan/bdu_test_port_check.sv``), and ``make test-port-check``
+shows the assertion passing changes inside 40 ns and 36 ns periods and
+failing one inside a 7.2 ns period.
+
 Lane port budgets
 -----------------
 

@@ -454,7 +454,11 @@ high. Lane L uses ``scan_in[4L+3:4L]`` and ``scan_out[4L+3:4L]``, and the
 top's own chains use bits 16 (``clk``) and 17 (``hclk``). Every chain holds
 flops of one clock and moves one flop on each rising edge. Each
 ``scan_out`` passes an AND with ``scan_en``, so it reads 0 in functional
-operation.
+operation. Change ``test_mode`` and ``scan_en`` only while ``clk`` runs at
+36 ns or slower, such as the 40 ns shift clock: the layout times the paths
+from both ports over five periods of the 7.2 ns clock, and no mode of the
+unit's sign-off times them (Glaslyn-BDU constraints, "Test ports in the
+flow").
 
 .. list-table::
    :header-rows: 1

@@ -298,6 +298,25 @@ at u_lane3/u_gather.g_bank[0].u_sram.u_mem, at least 0.09``. A least lead
 of -0.069 ns puts the read at -0.16 ns at 7.2 ns, as 2.1's path report
 gives.
 
+Test port assertion
+~~~~~~~~~~~~~~~~~~~
+
+Timing ``test_mode`` and ``scan_en`` over five periods in the layout is a
+multicycle path inside ``clk``, which sign-off never times, since it holds
+both ports constant in each of its modes. Release 3.0's first release
+commit, c8eaf09, had it without a testbench assertion. The scan shift bench
+now instantiates ``tests/scan/bdu_test_port_check.sv``, which fails the
+bench on any change of either port inside a ``clk`` period under 36 ns
+(five periods of 7.2 ns), and on a bench in which it judged no change. On
+the release-3.0 layout the scan shift bench passed with it: ``INFO test
+ports: 2 times of change, 2 of them after a clk edge, 0 inside a clk period
+under 36.0 ns`` and ``SCAN PASS``. ``make test-port-check`` runs the check
+alone on changes inside 40, 36 and 7.2 ns periods: it counted no failure at
+40 and 36 ns and one at 7.2 ns (``FAIL at 445.2 ns: test_mode or scan_en
+changed inside a clk period of 7.2 ns, at least 36.0``), as it must, and
+ends ``CHECK PASS``. With the bound weakened to 7.0 ns in a copy of the
+check, that bench ended ``CHECK FAIL (1 errors)``, exit 1.
+
 Whole run record-3.0
 --------------------
 

@@ -498,6 +498,7 @@ command counts as signed off.
 | `make antenna-top` | the stricter antenna deck on the top's GDS with the lanes whole |
 | `make scan-shift` | shifts a pattern through all 18 scan chains of the routed unit |
 | `make xprop` | four-state simulation with no control output unknown after reset |
+| `make test-port-check` | the scan bench's assertion that `test_mode` and `scan_en` change only inside `clk` periods of 36 ns or more, passing changes at 40 and 36 ns and failing one at 7.2 ns |
 | `make handoff` | the unit's abstract and timing views with their check against flat timing, budgets, scan description, GDS, LEF, Liberty, netlists, SPEF and SDC, into `build/handoff/` with a manifest naming the commit |
 | `make grade-8.0ns` | the 125 MHz grade of the same layout: the lane's whole sign-off and the top's slack, power, placement, bench and goals at 8.0 ns under the names `bdu_lane-8.0ns` and `bdu_top-8.0ns`, and flat timing of the functional mode; `SIGNOFF_FLAGS=--record` records the grade's figures |
 | `make check-floorplan-lane`, `make check-floorplan-top`, `make check-ports` | the floorplan checks of each level (the lane's start utilization among them) and the top's pins and outline against the 1.1 abstract |
