@@ -20,7 +20,7 @@ flops, so the clock skew over both levels is larger than in 2.1 (Glaslyn-BDU
 plan, section "Clocking").
 
 Every figure names the run that gave it, by its name in the run table. The
-figures of the table below come from the run ``release-3.0`` (run record
+figures of the table below come from the run ``release-3.0b`` (run record
 "Release run of 3.0"), in which ``make release`` rebuilt both levels, signed
 them off at the release bars, built the hand-off, budgets and scan
 description included, and timed the same layout at 8.0 ns. Unless another run is named, every other figure in
@@ -36,7 +36,7 @@ gives 7.2 ns first and the 125 MHz grade after it.
      - ``release-1.1``
      - ``release-2.0``
      - ``release-2.1``
-     - ``release-3.0``
+     - ``release-3.0b``
    * - sign-off setup and hold slack of the top, func
      - +1.069 ns, +0.112 ns
      - +1.395 ns, +0.070 ns

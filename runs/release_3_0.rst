@@ -3,9 +3,19 @@ Release run of 3.0
 
 Release 3.0 closes the unit at 7.2 ns (138.9 MHz) with the function,
 latency, outlines, ports, budgets and bench of 2.1, and gives the 125 MHz
-grade as the same layout timed at 8.0 ns (runs/speed.rst). Commit c8eaf09
+grade as the same layout timed at 8.0 ns (runs/speed.rst). Commit bbc27fd
 holds the design, every script and the sign-off records of both grades.
 Later commits hold only the records of the runs below.
+
+Release 3.0 was first made from commit c8eaf09 (runs ``release-3.0`` and
+``signoff-3.0``). That commit timed ``test_mode`` and ``scan_en`` over five
+periods in the layout without a testbench assertion that they change only
+in periods that long. bbc27fd adds that assertion to the scan shift bench,
+its bench of the check alone to CI, and the rule to the notes
+(runs/speed.rst, "Test port assertion"); the RTL, the constraints and the
+layout scripts are those of c8eaf09. Both commits were released and signed
+off in fresh clones, and all four runs gave the same verdicts, figures and
+GDS bytes.
 
 Runs
 ----
@@ -16,46 +26,61 @@ Runs
    * - Run
      - What ran
      - Result
-   * - ``release-3.0``
-     - ``make release`` in a fresh clone of c8eaf09, with an empty build
+   * - ``release-3.0b``
+     - ``make release`` in a fresh clone of bbc27fd, with an empty build
        folder and an empty HOME (``env -i`` with PATH and the kit's
        variables only)
+     - exit 0 in 47 min 39 s; ``SIGNOFF PASS`` at the release bars for the
+       lane (30 passed) and the top (31 passed); every check of ours
+       passed, the test port assertion and the 125 MHz grade among them
+   * - ``signoff-3.0b``
+     - ``make signoff`` in a second fresh clone of bbc27fd, with an empty
+       build folder and an empty HOME, started four minutes later
+     - exit 0 in 53 min 1 s; ``SIGNOFF PASS`` for the lane (30 passed, the
+       kit's extra DRC rules included, drc in 730 s) and the top (31
+       passed); every check of ours and the 125 MHz grade passed, with the
+       same figures as the release run
+   * - ``release-3.0``
+     - ``make release`` in a fresh clone of c8eaf09, the same way
      - exit 0 in 49 min 42 s; ``SIGNOFF PASS`` at the release bars for the
        lane (30 passed) and the top (31 passed); every check of ours
        passed, the 125 MHz grade among them
    * - ``signoff-3.0``
-     - ``make signoff`` in a second fresh clone of c8eaf09, with an empty
-       build folder and an empty HOME, started four minutes later
+     - ``make signoff`` in a second fresh clone of c8eaf09, started four
+       minutes later
      - exit 0 in 54 min 59 s; ``SIGNOFF PASS`` for the lane (30 passed, the
        kit's extra DRC rules included, drc in 803 s) and the top (31
        passed); every check of ours and the 125 MHz grade passed, with the
        same figures as the release run
 
-Both runs went on one machine side by side. Their logs hold the same lines
-of every check, figures included, once the times and the build folder's
-name are taken out and the lines sorted (the hand-off's views run three at
-a time, so their order differs).
+Each pair of runs went on one machine side by side. The logs of all four
+hold the same lines of every check, figures included, once the times and
+the build folder's name are taken out and the lines sorted (the hand-off's
+views run three at a time, so their order differs), but for the scan
+bench's test port line, which only bbc27fd prints.
 
-Both clones streamed the same GDS of each level, byte for byte (lane
+All four clones streamed the same GDS of each level, byte for byte (lane
 sha256 0036931c..., top 0b807167...). Of the hand-off's other files, the
-LEF, netlists, constraints, budgets, scan description and the lane's
-timing views are equal byte for byte; the SPEF differ only in their
-``*DATE`` line; the top's slow and fast timing views of both modes (four
-of its six) hold the same lines but list the two setup arcs of ``rst_n``
-(to ``clk`` and to ``hclk``) in the other order in one run, and its typical
-views are equal. The sign-off reports differ in times and paths. The layout
-pictures in doc/ were drawn from the release run's build folder. The records ``record-3.0`` and
-``grade-8.0ns-c`` (runs/speed.rst) wrote the rows of runs/signoff.csv that
-both runs compared their figures with.
+LEF, netlists, constraints, budgets, scan description, the lane's timing
+views and the top's typical views are equal byte for byte in all four, and
+the SPEF differ only in their ``*DATE`` line. The top's slow and fast
+timing views of both modes (four of its six) hold the same lines in all
+four, but list the two setup arcs of ``rst_n`` (to ``clk`` and to
+``hclk``) in one order in both release runs and in the other in both
+``make signoff`` runs, so their bytes differ between the two kinds of run.
+The sign-off reports differ in times and paths. The layout pictures in
+doc/ were drawn from the build folder of ``release-3.0``. The records
+``record-3.0`` and ``grade-8.0ns-c`` (runs/speed.rst) wrote the rows of
+runs/signoff.csv that all four runs compared their figures with.
 
 Sign-off
 --------
 
-From the log of ``release-3.0``::
+From the log of ``release-3.0b``::
 
    SIGNOFF PASS bdu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
    figures: ... synth_cells=20685 ... power_mw=61.262 period_ns=7.2 setup_slack_ns=0.15329 hold_slack_ns=0.086545 ...
-   PASS  drc          3 of 3 items passed, 424 s
+   PASS  drc          3 of 3 items passed, 378 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS bdu_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -78,6 +103,7 @@ From the same log::
    PASS every row point within 139.8 um of a group, limit 150       (lane, 23 groups)
    PASS every row point within 133.8 um of a group, limit 150       (top, 31 groups)
    coverage  9809 of 9809 flops on chains, 0 on none; 123 spare flops off the chains
+   INFO test ports: 2 times of change, 2 of them after a clk edge, 0 inside a clk period under 36.0 ns
    SCAN PASS                                                          (18 chains)
    XPROP PASS                                                         (RTL and synthesized netlists)
    PASS func slow setup WNS 0.153 ns     PASS func fast hold WNS 0.059 ns
@@ -89,13 +115,13 @@ From the same log::
    PASS slow largest bank lead without derate 0.584 ns at u_lane0/u_gather.g_bank[1].u_sram.u_mem, at most 0.60
    PASS fast least bank lead 0.096 ns ..., at least -0.25
    PASS ir drop sum 0.0877 + 0.2691 = 0.3568% of 3%
-   bdu_top: 0 markers from the stricter antenna deck in 503 s on 4 threads, metal ratios allowed up to 220
+   bdu_top: 0 markers from the stricter antenna deck in 421 s on 4 threads, metal ratios allowed up to 220
    PASS build/bdu_top/views/bdu_top_func_slow.lib: 874 arcs compared, 0 off (and the five other views)
    abstract checks passed
    PASS outline 2565.6 x 1924.02 um, 295 pins, 368 pin shapes equal to the reference
    PORTS PASS
 
-The hand-off's manifest names commit c8eaf09 with a clean tree, and its
+The hand-off's manifest names commit bbc27fd with a clean tree, and its
 constraints hold both grades (``bdu_{top,lane}_func.sdc`` at 7.2 ns and
 ``bdu_{top,lane}_func_8.0ns.sdc`` at 8.0 ns, with the shift and interface
 files). The lane's floorplan check is now a step of the sign-off run, so
@@ -150,7 +176,7 @@ Against release 2.1 at 8.0 ns (runs/release_2_1.rst):
 Not run or left open
 --------------------
 
-- The kit's extra DRC rules did not run on the lane in the release run,
-  whose bars leave them out above 10,000 cells; see ``signoff-3.0`` for the
-  run that includes them on the same GDS.
+- The kit's extra DRC rules did not run on the lane in the release runs,
+  whose bars leave them out above 10,000 cells; ``signoff-3.0b`` and
+  ``signoff-3.0`` ran them on the same GDS.
 - The open items of README, "Closed and open", stand.

@@ -102,3 +102,6 @@ grade-8.0ns-c,2026-12-23,both,signoff,20685,357718,0.953,0.000,0.059,,,make grad
 release-3.0,2026-12-23,both,release,20685,357718,0.153,0.000,0.087,0,0,make release in a fresh clone of c8eaf09 with an empty build folder and an empty HOME: SIGNOFF PASS at the release bars at 7.2 ns for the lane (30 passed) and the top (31 passed); every check of ours passed; 125 MHz grade SIGNOFF PASS bdu_lane-8.0ns (30 passed) and the unit at 227.83 mW; exit 0 in 49 min 42 s
 signoff-3.0,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of c8eaf09 with an empty build folder and an empty HOME: the same verdicts and figures as release-3.0 with the lane's extra DRC rules (drc 803 s); the same GDS bytes at both levels; exit 0 in 54 min 59 s
 path-classes-3.0,2026-12-23,both,grt,,,0.023,0.000,,,,make path-classes-lane (8_grt and final) and path-classes-top (6_grt and final) on the release-3.0 build: no failing class; lane worst +0.023 u_interp at global route and +0.123 the inverse-table read at final; top worst +0.454 lane to egress port
+ci30b,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of e052dc8; stopped by hand after 7 minutes when the test port assertion was added; its early-lane-layout step failed from that stop (openroad exited with -15); decided nothing
+release-3.0b,2026-12-23,both,release,20685,357718,0.153,0.000,0.087,0,0,make release in a fresh clone of bbc27fd (c8eaf09 with the test port assertion) with an empty build folder and an empty HOME: SIGNOFF PASS at the release bars at 7.2 ns for the lane (30 passed) and the top (31 passed); every check of ours passed (scan bench: 0 test port changes inside a clk period under 36 ns); 125 MHz grade SIGNOFF PASS bdu_lane-8.0ns and the unit at 227.83 mW; the same GDS bytes as release-3.0; exit 0 in 47 min 39 s
+signoff-3.0b,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of bbc27fd with an empty build folder and an empty HOME: the same verdicts and figures as release-3.0b with the lane's extra DRC rules (drc 730 s); the same GDS bytes at both levels; exit 0 in 53 min 1 s

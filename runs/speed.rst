@@ -315,7 +315,9 @@ alone on changes inside 40, 36 and 7.2 ns periods: it counted no failure at
 40 and 36 ns and one at 7.2 ns (``FAIL at 445.2 ns: test_mode or scan_en
 changed inside a clk period of 7.2 ns, at least 36.0``), as it must, and
 ends ``CHECK PASS``. With the bound weakened to 7.0 ns in a copy of the
-check, that bench ended ``CHECK FAIL (1 errors)``, exit 1.
+check, that bench ended ``CHECK FAIL (1 errors)``, exit 1. The release runs
+of bbc27fd (release-3.0b, signoff-3.0b) printed the same test port line
+and ``SCAN PASS``.
 
 Whole run record-3.0
 --------------------
@@ -437,13 +439,16 @@ included, so that the top counts the lane's power at 8.0 ns.
 Release 3.0
 -----------
 
-``make release`` in a fresh clone of c8eaf09 with an empty build folder and
-an empty HOME (run release-3.0, 49 min 42 s, exit 0) gave ``SIGNOFF PASS``
+``make release`` in a fresh clone of bbc27fd with an empty build folder and
+an empty HOME (run release-3.0b, 47 min 39 s, exit 0) gave ``SIGNOFF PASS``
 at the release bars at 7.2 ns for the lane (30 passed) and the top (31
 passed), with every check of ours, and the 125 MHz grade as its last step.
-``make signoff`` in a second fresh clone (run signoff-3.0) gave the same
-verdicts, figures and GDS bytes (runs/release_3_0.rst). Its figures equal
-those of record-3.0 above.
+``make signoff`` in a second fresh clone (run signoff-3.0b) gave the same
+verdicts, figures and GDS bytes, and so did the runs release-3.0 and
+signoff-3.0 of c8eaf09, the first release commit, which lacked the test
+port assertion above (runs/release_3_0.rst). Their figures equal those of
+record-3.0 above. The class tables below come from the build folder of
+release-3.0, whose layout is the same.
 
 .. list-table:: Release 3.0, both grades on the one layout
    :header-rows: 1

@@ -42,21 +42,25 @@ before and after.
   in the grid (runs/top_ir_drop.rst). The 3.0 placement has no such overlap
   at that point, and the top reads 0.269% at the 138.9 MHz currents.
 
-Release 3.0 is commit c8eaf09, which its release run built. In the run
-`release-3.0` (runs/release_3_0.rst), `make release` in a fresh clone with
+Release 3.0 is commit bbc27fd, which its release run built. In the run
+`release-3.0b` (runs/release_3_0.rst), `make release` in a fresh clone with
 an empty build folder and an empty HOME gave `SIGNOFF PASS` at the release
 bars at 7.2 ns for the lane (30 passed) and the top (31 passed), and every
-check of ours passed, the 125 MHz grade among them (49 min 42 s, exit 0).
+check of ours passed, the 125 MHz grade among them (47 min 39 s, exit 0).
 `make signoff` in a second fresh clone of the same commit (run
-`signoff-3.0`, 54 min 59 s, exit 0) gave the same verdicts and figures,
-with the lane's extra DRC rules included, and the same GDS bytes at both
-levels. The commits after c8eaf09 hold only the records of these runs.
+`signoff-3.0b`, 53 min 1 s, exit 0) gave the same verdicts and figures, with the lane's extra
+DRC rules included, and the same GDS bytes at both levels. Release 3.0 was
+first made from c8eaf09 (runs `release-3.0` and `signoff-3.0`, the same
+figures and GDS bytes); bbc27fd adds the scan bench's assertion that
+`test_mode` and `scan_en` change only inside `clk` periods of 36 ns or
+more, on which the layout's five-period timing of those ports rests. The
+commits after bbc27fd hold only the records of these runs.
 
 Timing figures are at the slow corner (1.08 V, 125 C) for setup and the fast
 corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
-3.0 column comes from `release-3.0` and the 2.1 column from `release-2.1`.
+3.0 column comes from `release-3.0b` and the 2.1 column from `release-2.1`.
 
-| Target | Limit at 7.2 ns | 2.1 at 8.0 ns (98d0313) | 3.0 at 7.2 ns (c8eaf09) | Source |
+| Target | Limit at 7.2 ns | 2.1 at 8.0 ns (98d0313) | 3.0 at 7.2 ns (bbc27fd) | Source |
 |---|---|---|---|---|
 | Main clock `clk`, setup | 7.2 ns, 0.24 ns uncertainty | +0.563 ns lane, +0.661 ns top, +0.563 ns flat | +0.153 ns lane, +0.610 ns top, +0.153 ns flat | sign-off runs, `make flat-timing-top` |
 | Main clock, hold | 0.05 ns uncertainty | +0.069 ns lane, +0.072 ns top, +0.072 ns flat | +0.087 ns lane, +0.073 ns top, +0.059 ns flat | the same |
@@ -84,10 +88,10 @@ corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
 
 The 125 MHz grade is the same GDS, LEF, Liberty, netlists and SPEF, timed
 with `constraints/*_func_8.0ns.sdc` (doc/integration.rst). Its figures come
-from the last step of `release-3.0`, `make grade-8.0ns` on the released
+from the last step of `release-3.0b`, `make grade-8.0ns` on the released
 layout:
 
-| Figure at 8.0 ns | Limit | 2.1 (`release-2.1`) | 3.0 (`release-3.0`) |
+| Figure at 8.0 ns | Limit | 2.1 (`release-2.1`) | 3.0 (`release-3.0b`) |
 |---|---|---|---|
 | Setup, slow | met | +0.563 ns lane, +0.661 ns top, +0.563 ns flat | +0.953 ns lane, +1.410 ns top, +0.953 ns flat |
 | Hold, fast | met | +0.069 ns lane, +0.072 ns top, +0.072 ns flat | +0.087 ns lane, +0.073 ns top, +0.059 ns flat |
@@ -102,7 +106,7 @@ frequency alone gives 11.1% (251.97 mW); at 125 MHz the 3.0 layout draws
 flops (2.1: 20,557 and 2,285), and the top to 1,925 cells (2.1: 1,945). The
 hand-off views of 3.0 come from `make handoff` in the release run; their
 model check passed with 874 arcs in each func view and 910 in each shift
-view, 0 off, and its manifest names c8eaf09 with a clean tree.
+view, 0 off, and its manifest names bbc27fd with a clean tree.
 
 Open for 3.0, besides the standing items below:
 
@@ -118,10 +122,17 @@ Open for 3.0, besides the standing items below:
 - In the lane's grade run, sign-off notes that the design description's
   flow SDC, the 7.2 ns file with which the layout was made, is not among
   the 8.0 ns grade's modes.
-- The top's slow and fast timing views of the two clones hold the same
-  arcs, but list the two setup arcs of `rst_n` in another order, so their
-  bytes differ; the GDS, LEF, netlists and the lane's views are equal byte
-  for byte.
+- The top's slow and fast timing views hold the same arcs in every run,
+  but list the two setup arcs of `rst_n` in one order after `make release`
+  and in the other after `make signoff`, so their bytes differ between the
+  two; the GDS, LEF, netlists, constraints and the lane's views are equal
+  byte for byte.
+- The layout leaves `scan_en` to `scan_out` untimed (a false path of its
+  own constraints since 1.0), and no mode of sign-off times it, since each
+  holds `scan_en` constant. Each `scan_out` passes an AND with `scan_en`
+  (doc/integration.rst, "Test"), and the scan bench changes `scan_en` only inside 40 ns
+  periods, which its test port assertion checks; the path's delay itself
+  was not measured.
 - The hand-off's budget writer (`flow/write_budgets.py`) resolves the
   sign-off configuration's included grade file with code of its own
   (variables in the file name, lists joined), beside sign-off's own reading
