@@ -619,70 +619,56 @@ is without derate. The skew counts the registers alone, since the
 inverse-table banks lead theirs by design, and the lead is the mean capture
 arrival less the bank's. The bank figure is the late ``A_CLK`` less the earliest
 capture flop, with derate, and is negative when the bank is early. Figures
-are those of the routed lane of release 2.1 (run ``release-2.1``) with
+are those of the routed lane of release 2.1 (run ``release-2.1``) and of
+release 3.0 (run ``release-3.0b``, the final stage's clock report), with
 extracted wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slow
-     - Fast
+     - 2.1 slow
+     - 2.1 fast
+     - 3.0 slow
+     - 3.0 fast
    * - Register insertion (ns)
      - 1.149 to 1.335
      - 0.451 to 0.528
+     - 1.204 to 1.450
+     - 0.479 to 0.561
    * - Register skew (ns)
      - 0.185
      - 0.077
+     - 0.246
+     - 0.082
    * - T0 ``A_CLK`` less capture flops (ns)
      - +0.149
      - +0.062
+     - -0.275
+     - -0.096
    * - T1
      - +0.113
      - +0.048
+     - -0.316
+     - -0.118
    * - T2
      - +0.098
      - +0.043
+     - -0.311
+     - -0.115
    * - T3
      - +0.139
      - +0.050
+     - -0.225
+     - -0.090
    * - ``A_CLK`` of the six banks (ns)
      - 1.17 to 1.35
      - 0.45 to 0.52
+     - 0.82 to 1.38
+     - 0.33 to 0.55
 
-Routing
-~~~~~~~
-
-Signals route on Metal1 to Metal5 on the tracks of the floorplan. The
-global router keeps back 0.65 of Metal1, 0.3 of Metal2, 0.2 of Metal3, 0.1
-of Metal4 and 0.15 of Metal5. Larger cuts on Metal2 and Metal3 overflowed at
-the east ends of the bands and in the gap between the inverse-table banks,
-and once every port had a buffer a 10 um gap overflowed at cuts of 0.4 and
-0.3 (runs/lane_route_congestion.rst). The global route stage fails on any
-overflow. Antennas are repaired with
-``sg13g2_antennanp`` diodes after global routing and again by the detailed
-router. Fill is ``sg13g2_fill_2`` and ``sg13g2_fill_1`` alone, because decap
-cells break rule M1.b.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Routed lane
-   * - Cells, without fill
-     - 23,398
-   * - Cell area
-     - 341,448 um2
-   * - Global route overflow
-     - 0
-   * - Router violations
-     - 0
-   * - Setup WNS, slow (ns)
-     - 0.49
-   * - Hold WNS, both corners (ns)
-     - 0.06
-   * - Inverse-table reads, worst of T0 to T3 (ns)
-     - 0.863, 0.863, 0.860, 0.860
+In 3.0 the four inverse-table banks (T0 to T3) lead their capture flops,
+and the two Jacobian banks arrive with their registers' leaves.
 
 These are the layout's own figures, with the constraints as the layout
 reads them (``test_mode`` and ``scan_en`` free) and one extraction for
