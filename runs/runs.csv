@@ -105,3 +105,4 @@ path-classes-3.0,2026-12-23,both,grt,,,0.023,0.000,,,,make path-classes-lane (8_
 ci30b,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of e052dc8; stopped by hand after 7 minutes when the test port assertion was added; its early-lane-layout step failed from that stop (openroad exited with -15); decided nothing
 release-3.0b,2026-12-23,both,release,20685,357718,0.153,0.000,0.087,0,0,make release in a fresh clone of bbc27fd (c8eaf09 with the test port assertion) with an empty build folder and an empty HOME: SIGNOFF PASS at the release bars at 7.2 ns for the lane (30 passed) and the top (31 passed); every check of ours passed (scan bench: 0 test port changes inside a clk period under 36 ns); 125 MHz grade SIGNOFF PASS bdu_lane-8.0ns and the unit at 227.83 mW; the same GDS bytes as release-3.0; exit 0 in 47 min 39 s
 signoff-3.0b,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of bbc27fd with an empty build folder and an empty HOME: the same verdicts and figures as release-3.0b with the lane's extra DRC rules (drc 730 s); the same GDS bytes at both levels; exit 0 in 53 min 1 s
+ci30c,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 3e70db2 (release 3.0 records on bbc27fd) with an empty HOME: ci 20 passed and 0 failed in 8 min 20 s, test-port-check among them; mutant survivors as before (lane 95, top 92 97 101 104 109)
