@@ -25,9 +25,10 @@ before and after.
   with the late derate, the scan flop's 0.32 ns setup and 0.24 ns
   uncertainty). Each inverse-table bank's clock buffer is now driven from
   two levels of the lane's tree above its capture flops' leaf, so that the
-  bank leads them by 0.25 to 0.58 ns at the slow corner. The read went from
-  -0.187 ns (128 failing endpoints) to +0.153 ns at sign-off, and stays the
-  lane's worst path. `make clock-check-top` holds the lead to at least
+  bank leads them at the slow corner (least lead 0.251 ns with derate,
+  largest 0.584 ns without). At the placement estimate of global route the
+  read went from -0.187 ns (128 failing endpoints, trial speed-0) to
+  +0.123 ns; at sign-off it has +0.153 ns and stays the lane's worst path. `make clock-check-top` holds the lead to at least
   0.09 ns with derate and at most 0.6 ns without, in place of 2.1's bound of
   0.25 ns on the bank's lag.
 - The layout times `test_mode` and `scan_en` over five periods (36 ns,
@@ -48,8 +49,8 @@ an empty build folder and an empty HOME gave `SIGNOFF PASS` at the release
 bars at 7.2 ns for the lane (30 passed) and the top (31 passed), and every
 check of ours passed, the 125 MHz grade among them (47 min 39 s, exit 0).
 `make signoff` in a second fresh clone of the same commit (run
-`signoff-3.0b`, 53 min 1 s, exit 0) gave the same verdicts and figures, with the lane's extra
-DRC rules included, and the same GDS bytes at both levels. Release 3.0 was
+`signoff-3.0b`, 53 min 1 s, exit 0) gave the same verdicts and figures,
+with the lane's extra DRC rules included, and the same GDS bytes at both levels. Release 3.0 was
 first made from c8eaf09 (runs `release-3.0` and `signoff-3.0`, the same
 figures and GDS bytes); bbc27fd adds the scan bench's assertion that
 `test_mode` and `scan_en` change only inside `clk` periods of 36 ns or
@@ -130,8 +131,8 @@ Open for 3.0, besides the standing items below:
 - The layout leaves `scan_en` to `scan_out` untimed (a false path of its
   own constraints since 1.0), and no mode of sign-off times it, since each
   holds `scan_en` constant. Each `scan_out` passes an AND with `scan_en`
-  (doc/integration.rst, "Test"), and the scan bench changes `scan_en` only inside 40 ns
-  periods, which its test port assertion checks; the path's delay itself
+  (doc/integration.rst, "Test"), and the scan bench changes `scan_en`
+  only inside 40 ns periods, which its test port assertion checks; the path's delay itself
   was not measured.
 - The hand-off's budget writer (`flow/write_budgets.py`) resolves the
   sign-off configuration's included grade file with code of its own
