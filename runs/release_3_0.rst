@@ -179,4 +179,8 @@ Not run or left open
 - The kit's extra DRC rules did not run on the lane in the release runs,
   whose bars leave them out above 10,000 cells; ``signoff-3.0b`` and
   ``signoff-3.0`` ran them on the same GDS.
+- The top's 8.0 ns grade run leaves out sign-off's ``sdc``,
+  ``constrained`` and ``exceptions`` checks, so the top's 8.0 ns functional
+  file is judged only by the slack it gives; the lane's 8.0 ns file passed
+  all three in ``bdu_lane-8.0ns``.
 - The open items of README, "Closed and open", stand.

@@ -119,7 +119,9 @@ Open for 3.0, besides the standing items below:
   (about 10.5 minutes of the release run), only so that the top counts the
   lane's power at 8.0 ns. The top's grade run is partial by design
   (`SIGNOFF PARTIAL bdu_top-8.0ns`), since every other check is that of
-  the 7.2 ns sign-off of the same layout.
+  the 7.2 ns sign-off of the same layout; sign-off's `sdc`, `constrained`
+  and `exceptions` checks therefore do not judge the top's 8.0 ns file,
+  which only sets `clk_period` and reads the 7.2 ns one.
 - In the lane's grade run, sign-off notes that the design description's
   flow SDC, the 7.2 ns file with which the layout was made, is not among
   the 8.0 ns grade's modes.
