@@ -173,14 +173,44 @@ Against release 2.1 at 8.0 ns (runs/release_2_1.rst):
   (2.1: 1,945). The lane starts placement at 62.0% of its rows (2.1:
   61.3%), within 62% +- 2 and under 62.5%.
 
+Measured after the release
+--------------------------
+
+Two runs on the build folder of ``release-3.0b``, with no file of the
+release changed:
+
+- ``signoff run signoff/bdu_top.toml -D grade=8.0ns --only
+  sdc,constrained,exceptions`` with an output folder of its own (run
+  ``grade-8.0ns-top-sdc``, 22 s) judged the top's 8.0 ns functional file,
+  which ``make grade-8.0ns`` leaves out: ``PASS constrained 19 of 19``,
+  ``PASS exceptions 3 of 3``, ``PASS sdc 21 of 21``, with the note that
+  the design's flow SDC is the 7.2 ns file.
+- Flat timing of the shift mode, as ``make flat-timing-top`` loads it, with
+  the case analysis on ``scan_en`` taken off and paths asked for from
+  ``scan_en`` to ``scan_out`` (run ``scan-out-path``, slow and fast corner
+  each in a session of its own, in OpenSTA). On the chains of each clock,
+  against the 40 ns shift clock and the port budgets of 3.2 ns in and
+  4.0 ns out, setup has +29.640 ns (``clk``) and +30.638 ns (``hclk``) at
+  the slow corner and +31.467 and +31.687 ns at the fast one, and hold
+  +1.446 and +1.441 ns at slow and +0.537 and +0.549 ns at fast. Because
+  ``scan_en`` has input delays against both clocks, the timer also pairs
+  its ``clk`` launch with ``scan_out[17]`` (``hclk``) and its ``hclk``
+  launch with the ``clk`` chains, and holds those pairs to the crossing
+  bound of one 7.2 ns period from the interface constraints: they read
+  -3.979 ns at slow (``scan_out[17]``) and -1.665 ns at fast. That bound is
+  written for the synchronized crossings inside the unit, not for a
+  tester's port-to-port path; a tester that drives ``scan_en`` against one
+  shift clock and samples each chain against its own clock sees the same
+  clock slacks above.
+
 Not run or left open
 --------------------
 
 - The kit's extra DRC rules did not run on the lane in the release runs,
   whose bars leave them out above 10,000 cells; ``signoff-3.0b`` and
   ``signoff-3.0`` ran them on the same GDS.
-- The top's 8.0 ns grade run leaves out sign-off's ``sdc``,
-  ``constrained`` and ``exceptions`` checks, so the top's 8.0 ns functional
-  file is judged only by the slack it gives; the lane's 8.0 ns file passed
-  all three in ``bdu_lane-8.0ns``.
+- ``make grade-8.0ns`` leaves sign-off's ``sdc``, ``constrained`` and
+  ``exceptions`` checks out of the top's 8.0 ns run; they passed once by
+  hand (above), and the lane's 8.0 ns file passed all three in
+  ``bdu_lane-8.0ns``.
 - The open items of README, "Closed and open", stand.

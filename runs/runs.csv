@@ -106,3 +106,5 @@ ci30b,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of e052dc8; stopped by 
 release-3.0b,2026-12-23,both,release,20685,357718,0.153,0.000,0.087,0,0,make release in a fresh clone of bbc27fd (c8eaf09 with the test port assertion) with an empty build folder and an empty HOME: SIGNOFF PASS at the release bars at 7.2 ns for the lane (30 passed) and the top (31 passed); every check of ours passed (scan bench: 0 test port changes inside a clk period under 36 ns); 125 MHz grade SIGNOFF PASS bdu_lane-8.0ns and the unit at 227.83 mW; the same GDS bytes as release-3.0; exit 0 in 47 min 39 s
 signoff-3.0b,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of bbc27fd with an empty build folder and an empty HOME: the same verdicts and figures as release-3.0b with the lane's extra DRC rules (drc 730 s); the same GDS bytes at both levels; exit 0 in 53 min 1 s
 ci30c,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 3e70db2 (release 3.0 records on bbc27fd) with an empty HOME: ci 20 passed and 0 failed in 8 min 20 s, test-port-check among them; mutant survivors as before (lane 95, top 92 97 101 104 109)
+grade-8.0ns-top-sdc,2026-12-23,top,signoff,,,,,,,,signoff run signoff/bdu_top.toml -D grade=8.0ns --only sdc,constrained,exceptions on the release-3.0b build (bbc27fd) with its own output folder: constrained 19 of 19; exceptions 3 of 3; sdc 21 of 21 passed; 22 s
+scan-out-path,2026-12-23,both,signoff,,,29.640,0.000,0.537,,,flat timing of the shift mode on the release-3.0b build with the case analysis on scan_en taken off: scan_en to scan_out setup +29.640 (clk) and +30.638 ns (hclk) at slow and +31.467/+31.687 at fast; hold +1.446/+1.441 at slow and +0.537/+0.549 at fast; the clk-to-hclk pairings under the 7.2 ns crossing bound read -3.979 (slow) and -1.665 ns (fast)

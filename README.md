@@ -119,9 +119,7 @@ Open for 3.0, besides the standing items below:
   (about 10.5 minutes of the release run), only so that the top counts the
   lane's power at 8.0 ns. The top's grade run is partial by design
   (`SIGNOFF PARTIAL bdu_top-8.0ns`), since every other check is that of
-  the 7.2 ns sign-off of the same layout; sign-off's `sdc`, `constrained`
-  and `exceptions` checks therefore do not judge the top's 8.0 ns file,
-  which only sets `clk_period` and reads the 7.2 ns one.
+  the 7.2 ns sign-off of the same layout.
 - In the lane's grade run, sign-off notes that the design description's
   flow SDC, the 7.2 ns file with which the layout was made, is not among
   the 8.0 ns grade's modes.
@@ -132,10 +130,15 @@ Open for 3.0, besides the standing items below:
   byte for byte.
 - The layout leaves `scan_en` to `scan_out` untimed (a false path of its
   own constraints since 1.0), and no mode of sign-off times it, since each
-  holds `scan_en` constant. Each `scan_out` passes an AND with `scan_en`
-  (doc/integration.rst, "Test"), and the scan bench changes `scan_en`
-  only inside 40 ns periods, which its test port assertion checks; the path's delay itself
-  was not measured.
+  holds `scan_en` constant. Measured once on the release layout in the
+  shift mode with `scan_en` free (run `scan-out-path`), it has +29.6 ns of
+  setup and +0.54 ns of hold or more on each chain's own clock, and reads
+  -3.98 ns where the timer pairs the two clocks under the 7.2 ns crossing
+  bound (runs/release_3_0.rst, "Measured after the release"). The flow
+  does not repeat that measurement.
+- `make grade-8.0ns` leaves sign-off's `sdc`, `constrained` and
+  `exceptions` checks out of the top's 8.0 ns run; they passed on the
+  top's 8.0 ns file once, by hand, in run `grade-8.0ns-top-sdc`.
 - The hand-off's budget writer (`flow/write_budgets.py`) resolves the
   sign-off configuration's included grade file with code of its own
   (variables in the file name, lists joined), beside sign-off's own reading
