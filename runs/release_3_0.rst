@@ -203,6 +203,17 @@ release changed:
   shift clock and samples each chain against its own clock sees the same
   clock slacks above.
 
+  The session read, after the flat loader ``flow/flat_load.tcl`` with
+  ``FLAT_MODE=shift`` and the release's sign-off netlists and SPEF::
+
+     read_sdc constraints/bdu_top_shift.sdc
+     set_propagated_clock [all_clocks]
+     unset_case_analysis [get_ports scan_en]
+     report_checks -from [get_ports scan_en] -to [get_ports {scan_out[*]}] -path_delay max -group_path_count 1
+     report_checks -from [get_ports scan_en] -to [get_ports {scan_out[*]}] -path_delay min -group_path_count 1
+
+  These lines are not a script of the repository.
+
 Not run or left open
 --------------------
 
