@@ -108,3 +108,4 @@ signoff-3.0b,2026-12-23,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make sig
 ci30c,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 3e70db2 (release 3.0 records on bbc27fd) with an empty HOME: ci 20 passed and 0 failed in 8 min 20 s, test-port-check among them; mutant survivors as before (lane 95, top 92 97 101 104 109)
 grade-8.0ns-top-sdc,2026-12-23,top,signoff,,,,,,,,signoff run signoff/bdu_top.toml -D grade=8.0ns --only sdc,constrained,exceptions on the release-3.0b build (bbc27fd) with its own output folder: constrained 19 of 19; exceptions 3 of 3; sdc 21 of 21 passed; 22 s
 scan-out-path,2026-12-23,both,signoff,,,29.640,0.000,0.537,,,flat timing of the shift mode on the release-3.0b build with the case analysis on scan_en taken off: scan_en to scan_out setup +29.640 (clk) and +30.638 ns (hclk) at slow and +31.467/+31.687 at fast; hold +1.446/+1.441 at slow and +0.537/+0.549 at fast; the clk-to-hclk pairings under the 7.2 ns crossing bound read -3.979 (slow) and -1.665 ns (fast)
+ci30d,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 43ee387 (release 3.0 records) with an empty HOME: ci 20 passed and 0 failed in 10 min 31 s
