@@ -23,10 +23,10 @@ Every figure names the run that gave it, by its name in the run table. The
 figures of the table below come from the run ``release-3.0b`` (run record
 "Release run of 3.0"), in which ``make release`` rebuilt both levels, signed
 them off at the release bars, built the hand-off, budgets and scan
-description included, and timed the same layout at 8.0 ns. Unless another run is named, every other figure in
-these notes comes from the release run ``release-1.0`` (run record "Release
-run of 1.0") and is of the 1.0 top. The table shows how far 2.0 and 2.1
-moved each. The releases up to 2.1 run ``clk`` at 8.0 ns; the 3.0 column
+description included, and timed the same layout at 8.0 ns. Unless another
+run is named, every other figure in these notes comes from the release run
+``release-1.0`` (run record "Release run of 1.0") and is of the 1.0 top.
+The table shows how far 2.0, 2.1 and 3.0 moved each. The releases up to 2.1 run ``clk`` at 8.0 ns; the 3.0 column
 gives 7.2 ns first and the 125 MHz grade after it.
 
 .. list-table::

@@ -311,8 +311,9 @@ With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
 acts directly. ``scan_en`` opens every clock gate and holds the SRAM enables
 low. Every chain is on one clock. Lane L uses ``scan_in[4L+3:4L]`` and
 ``scan_out[4L+3:4L]``, the top's ``clk`` chain uses bit 16 and its ``hclk``
-chain bit 17. Functional operation needs ``test_mode`` and ``scan_en`` low. Either
-port may change only while ``clk`` runs at a period of 36 ns or more.
+chain bit 17. Functional operation needs ``test_mode`` and ``scan_en`` low.
+Either port may change only while ``clk`` runs at a period of 36 ns or
+more.
 
 In test mode ``rst_n`` must stay low across at least two rising ``clk``
 edges. The flops that drive SRAM pins, the lanes' result valids and the
