@@ -5,10 +5,10 @@ endif
 # SCAN SHIFT
 # The netlists are written from the last database of each level, final.odb
 # once the level is routed, and an earlier stage before that.
-SCAN_DIR     ?= build/scan
+SCAN_DIR     ?= $(BUILD)/scan
 SCAN_RUN_DIR ?= $(SCAN_DIR)/run
-SCAN_LANE_DB ?= $(lastword $(wildcard $(foreach stage,6_place 7_cts 8_grt 9_route final,build/bdu_lane/pnr/$(stage).odb)))
-SCAN_TOP_DB  ?= $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_grt 7_route final,build/bdu_top/pnr/$(stage).odb)))
+SCAN_LANE_DB ?= $(lastword $(wildcard $(foreach stage,6_place 7_cts 8_grt 9_route final,$(BUILD)/bdu_lane/pnr/$(stage).odb)))
+SCAN_TOP_DB  ?= $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_grt 7_route final,$(BUILD)/bdu_top/pnr/$(stage).odb)))
 
 SCAN_LANE_NETLIST ?= $(SCAN_DIR)/bdu_lane.v
 SCAN_TOP_NETLIST  ?= $(SCAN_DIR)/bdu_top.v

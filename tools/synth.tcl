@@ -58,6 +58,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # SOURCES
+# RTL_DEFINES (NAME=VALUE words) chooses the product, such as the one-stage unit's
+# BDU_CORRECTION_STAGES=1; the two-stage unit is built without it.
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend read_options -define $define
+  }
+}
 read_rtl {*}$read_options {*}$rtl_files
 
 # Modules are kept only so that every cell carries its module path in the flat netlist.

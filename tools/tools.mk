@@ -19,7 +19,7 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES)
 define synthesize
 	@mkdir -p $(2)
-	TMPDIR=/tmp $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	TMPDIR=/tmp RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
 	  || (tail -20 $(2)/synth.log; exit 1)
 	@grep -h "FLOW-040\|ERROR" $(2)/synth.log
 endef
@@ -32,7 +32,7 @@ define prove_equal
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/inputs
 	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	  $(foreach box,$(5),--blackbox $(box)) \
+	  $(foreach box,$(5),--blackbox $(box)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
 	  --findings $(2)/equiv/findings.txt -o $(2)/equiv/inputs/reference.v $(3) \
 	  > $(2)/equiv/reference.log 2>&1 || (tail -20 $(2)/equiv/reference.log; exit 1)
 	cp $(2)/$(1).v $(2)/equiv/inputs/netlist.v
@@ -61,7 +61,7 @@ define prove_layout_equal
 	  || (tail -20 $(3)/write_netlist.log; exit 1)
 	python3 flow/hide_scan_outputs.py $(3)/layout.v $(3)/inputs/netlist.v
 	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	  $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
+	  $(foreach box,$(6),--blackbox $(box)) $(foreach define,$(RTL_DEFINES),-D $(define)) --remove-port scan_out \
 	  --findings $(3)/findings.txt -o $(3)/inputs/reference.v $(4) \
 	  > $(3)/reference.log 2>&1 || (tail -20 $(3)/reference.log; exit 1)
 	sed -e 's|@TOP@|$(1)|g' \
