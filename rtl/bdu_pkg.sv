@@ -2,7 +2,12 @@
 package bdu_pkg;
 
   // SIZING
-  localparam int CORRECTION_STAGES = 2;   // Gauss-Newton stages per lane, 1 or 2
+  // The two-stage unit is the default; the one-stage unit is built with
+  // BDU_CORRECTION_STAGES defined as 1 (its design descriptions and file lists).
+`ifndef BDU_CORRECTION_STAGES
+`define BDU_CORRECTION_STAGES 2
+`endif
+  localparam int CORRECTION_STAGES = `BDU_CORRECTION_STAGES;   // Gauss-Newton stages per lane, 1 or 2
 
   // RAY AND RESULT
   localparam int BIN_W     = 14;

@@ -103,7 +103,31 @@ module bdu_registers
   assign is_table       = addr_q[14];
   assign lane           = addr_q[13:12];
   assign register_index = addr_q[2:0];
-  assign refused        = run_q || !idle_q;
+
+  // REFUSAL HOLD
+  // An access can spend up to about 170 ns in the bridge (24 clk cycles at 7.2 ns
+  // with hclk at 20 ns), and the one-stage unit drains in 23 cycles. Its tables
+  // stay refused for 24 cycles after the unit goes idle, so that an access taken
+  // while a ray was in the unit still gets ERROR.
+  localparam int REFUSAL_HOLD = CORRECTION_STAGES == 1 ? 24 : 0;
+
+  if (REFUSAL_HOLD > 0) begin : g_refusal_hold
+    logic [4:0] hold_count;
+
+    always_ff @(posedge clk or negedge rst_late_n) begin
+      if (!rst_late_n) begin
+        hold_count <= '0;
+      end else if (run_q || !idle_q) begin
+        hold_count <= 5'(REFUSAL_HOLD);
+      end else if (hold_count != '0) begin
+        hold_count <= hold_count - 5'd1;
+      end
+    end
+
+    assign refused = run_q || !idle_q || (hold_count != '0);
+  end else begin : g_no_refusal_hold
+    assign refused = run_q || !idle_q;
+  end
   assign table_start    = (state == MAIN_EXECUTE) && is_table && !refused;
   assign table_finish   = (state == MAIN_TABLE) && table_done[lane];
 
