@@ -10,18 +10,42 @@ CONTENT_DATES := $(shell python3 flow/content_dates.py --record $(CONTENT_RECORD
 
 include tools/tools.mk
 
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+# PRODUCTS
+# STAGES chooses the product: 2 (the default) for the two-stage unit, whose
+# sign-off names are bdu_lane and bdu_top and whose build folder is build/,
+# and 1 for the one-stage unit, bdu_lane_s1 and bdu_top_s1 in build/s1/. The
+# modules keep their names in both; the design descriptions give the RTL
+# defines that choose the product. make signoff, release and ci run both.
+STAGES ?= 2
+ifeq ($(STAGES),2)
+PRODUCT_SUFFIX :=
+BUILD          := build
+else ifeq ($(STAGES),1)
+PRODUCT_SUFFIX := _s1
+BUILD          := build/s1
+else
+$(error STAGES is 1 or 2, not $(STAGES))
+endif
+LANE_NAME := bdu_lane$(PRODUCT_SUFFIX)
+TOP_NAME  := bdu_top$(PRODUCT_SUFFIX)
+PRODUCTS  := 2 1
+export STAGES
 
-LANE_DIR     := build/bdu_lane
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+# The design description's defines, as NAME=VALUE words.
+design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(1))
+RTL_DEFINES := $(call design_defines,designs/$(LANE_NAME).json)
+
+LANE_DIR     := $(BUILD)/bdu_lane
 LANE_SYNTH   := $(LANE_DIR)/synth
 LANE_NETLIST := $(LANE_SYNTH)/bdu_lane.v
-LANE_RTL     := $(call design_files,designs/bdu_lane.json)
+LANE_RTL     := $(call design_files,designs/$(LANE_NAME).json)
 LANE_SDCS    := constraints/bdu_lane_func.sdc constraints/bdu_lane_interfaces.sdc
 
-TOP_DIR      := build/bdu_top
+TOP_DIR      := $(BUILD)/bdu_top
 TOP_SYNTH    := $(TOP_DIR)/synth
 TOP_NETLIST  := $(TOP_SYNTH)/bdu_top.v
-TOP_RTL      := $(call design_files,designs/bdu_top.json)
+TOP_RTL      := $(call design_files,designs/$(TOP_NAME).json)
 TOP_SDCS     := constraints/bdu_top_func.sdc constraints/bdu_top_interfaces.sdc
 
 # The lane is a black box at the top, timed by its own views once the layout has written them.
@@ -39,12 +63,12 @@ LANE_LIB_SLOW ?= $(LANE_DIR)/pnr/bdu_lane_slow.lib
 all: synth-lane synth-top
 
 # SYNTHESIS
-$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDCS) tools/synth.tcl
+$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDCS) tools/synth.tcl designs/$(LANE_NAME).json
 	$(call synthesize,bdu_lane,$(LANE_SYNTH),constraints/bdu_lane_func.sdc,$(LANE_RTL))
 
 $(TOP_NETLIST): export LANE_LIB = $(LANE_LIB_SLOW)
 $(TOP_NETLIST): export LANE_LEF := $(LANE_LEF)
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDCS) tools/synth.tcl $(wildcard $(LANE_LIB_SLOW))
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDCS) tools/synth.tcl designs/$(TOP_NAME).json $(wildcard $(LANE_LIB_SLOW))
 	$(call synthesize,bdu_top,$(TOP_SYNTH),constraints/bdu_top_func.sdc,$(TOP_RTL))
 
 synth-lane: $(LANE_NETLIST)
@@ -71,18 +95,18 @@ equiv-top-layout: $(TOP_LAST_DB)
 test: test-lane test-top test-model
 
 test-lane:
-	signoff run signoff/bdu_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff_test/bdu_lane
+	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test/bdu_lane
 
 test-top:
-	signoff run signoff/bdu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff_test/bdu_top
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test/bdu_top
 
 test-model:
 	python3 model/selftest.py
 
 # CURRENT DENSITY AND IR-DROP SUM
 # Reads the current and drop files of each level's last whole sign-off run.
-LANE_SIGNOFF ?= build/signoff/bdu_lane
-TOP_SIGNOFF  ?= build/signoff/bdu_top
+LANE_SIGNOFF ?= $(BUILD)/signoff/bdu_lane
+TOP_SIGNOFF  ?= $(BUILD)/signoff/bdu_top
 
 check-currents:
 	python3 flow/check_currents.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -93,10 +117,10 @@ check-currents:
 
 # CONSTRAINTS ON THE PLACED LAYOUT
 early-lane-layout: $(LANE_DIR)/pnr/6_place.odb
-	signoff run signoff/bdu_lane.toml --early $(LANE_DIR)/pnr/6_place.def --out build/signoff_early/bdu_lane_layout
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE_DIR)/pnr/6_place.def --out $(BUILD)/signoff_early/bdu_lane_layout
 
 early-top-layout: $(TOP_DIR)/pnr/4_place.odb
-	signoff run signoff/bdu_top.toml --early $(TOP_DIR)/pnr/4_place.def --out build/signoff_early/bdu_top_layout
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP_DIR)/pnr/4_place.def --out $(BUILD)/signoff_early/bdu_top_layout
 
 # ROUTED LAYOUT
 # Router violations and negative slack of the flow's own timing fail unless signoff/pending lists them.
@@ -119,17 +143,21 @@ check-spares-top: $(TOP_DIR)/pnr/final.def
 
 # CONTINUOUS INTEGRATION
 # Each step is its own make call, so that the top is synthesized after the lane's views
-# exist, and every step runs even when an earlier one fails.
-CI_STEPS = test test-lane-unit xprop test-port-check \
+# exist, and every step runs even when an earlier one fails. The product steps run
+# for both products, the two-stage unit first.
+CI_COMMON_STEPS = test-model test-port-check
+CI_PRODUCT_STEPS = test-lane test-top test-lane-unit xprop \
   place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane check-spares-lane \
   equiv-lane-layout synth-top place-top check-floorplan-top early-top-layout final-top check-route-top \
   check-spares-top equiv-top-layout
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
+	@passed=0; failed=0; \
+	for step in $(CI_COMMON_STEPS) $(foreach product,$(PRODUCTS),$(addprefix $(product):,$(CI_PRODUCT_STEPS))); do \
+	  case $$step in *:*) stages=$${step%%:*}; target=$${step#*:};; *) stages=2; target=$$step;; esac; \
+	  echo "=== $$target (STAGES=$$stages)"; \
+	  if $(MAKE) --no-print-directory STAGES=$$stages $$target; then passed=$$((passed + 1)); \
+	  else echo "ci: $$target (STAGES=$$stages) failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -137,6 +165,8 @@ ci:
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
+# make signoff runs both products one after the other; signoff-product runs the one
+# that STAGES names.
 SIGNOFF_CHECKS = check-floorplan-lane check-floorplan-top check-spares-lane check-spares-top scan-shift xprop xprop-gates \
   flat-timing-top clock-check-top check-currents antenna-top handoff check-ports grade-8.0ns
 
@@ -147,11 +177,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 
 signoff:
+	@status=0; for product in $(PRODUCTS); do \
+	  echo "=== product STAGES=$$product"; \
+	  $(MAKE) --no-print-directory STAGES=$$product signoff-product || status=1; \
+	done; exit $$status
+
+signoff-product:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane abstract-lane || status=1; \
-	signoff run signoff/bdu_lane.toml $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF) || status=1; \
+	signoff run signoff/$(LANE_NAME).toml $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory synth-top gds-top || status=1; \
-	signoff run signoff/bdu_top.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
@@ -162,35 +198,38 @@ signoff:
 # runs of that grade, the unit's power against its goal, and flat timing of
 # the functional mode, since the shift mode is the same in both grades. The
 # lane runs whole, because the top counts a lane's power only from a lane run
-# that passed.
-# The grade's runs have names of their own (bdu_lane-8.0ns, bdu_top-8.0ns),
-# and design descriptions with clk at 8.0 ns, written here from the committed
-# ones. --record in SIGNOFF_FLAGS records the grade's figures too.
-GRADE_SIGNOFF = build/signoff_8.0ns
-GRADE_DESIGNS = build/designs/bdu_lane_8.0ns.json build/designs/bdu_top_8.0ns.json
+# that passed. The top's run also checks the grade's constraints themselves
+# (sdc, constrained, exceptions).
+# The grade's runs have names of their own (bdu_lane-8.0ns, bdu_top-8.0ns and
+# the one-stage unit's bdu_lane_s1-8.0ns, bdu_top_s1-8.0ns), and design
+# descriptions with clk at 8.0 ns, written here from the committed ones.
+# --record in SIGNOFF_FLAGS records the grade's figures too.
+GRADE_SIGNOFF = $(BUILD)/signoff_8.0ns
+GRADE_DESIGNS = $(BUILD)/designs/$(LANE_NAME)_8.0ns.json $(BUILD)/designs/$(TOP_NAME)_8.0ns.json
 GRADE_FLAGS = $(filter --record,$(SIGNOFF_FLAGS))
-build/designs/%_8.0ns.json: designs/%.json flow/grade_design.py
+GRADE_TOP_CHECKS = slack,power,placement,bench,goals,sdc,constrained,exceptions
+$(BUILD)/designs/%_8.0ns.json: designs/%.json flow/grade_design.py
 	mkdir -p $(dir $@)
 	python3 flow/grade_design.py $< $@ --period 8.0
 
 grade-8.0ns: $(GRADE_DESIGNS)
 	@status=0; \
-	signoff run signoff/bdu_lane.toml -D grade=8.0ns $(GRADE_FLAGS) --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
-	signoff run signoff/bdu_top.toml -D grade=8.0ns --only slack,power,placement,bench,goals --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
-	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=build/bdu_top/flat_8.0ns \
+	signoff run signoff/$(LANE_NAME).toml -D grade=8.0ns $(GRADE_FLAGS) --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
+	signoff run signoff/$(TOP_NAME).toml -D grade=8.0ns --only $(GRADE_TOP_CHECKS) --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=$(BUILD)/bdu_top/flat_8.0ns \
 	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast" || status=1; \
 	exit $$status
 
 # RELEASE
-# The whole flow and every check, with sign-off held to the release bars.
+# The whole flow and every check of both products, with sign-off held to the release bars.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CONSTRAINTS BEFORE LAYOUT
 early-lane: $(LANE_NETLIST)
-	signoff run signoff/bdu_lane.toml --early $(LANE_NETLIST) --out build/signoff_early/bdu_lane
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE_NETLIST) --out $(BUILD)/signoff_early/bdu_lane
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/bdu_top.toml --early $(TOP_NETLIST) --out build/signoff_early/bdu_top
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP_NETLIST) --out $(BUILD)/signoff_early/bdu_top
 
-.PHONY: grade-8.0ns release check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top
+.PHONY: grade-8.0ns release signoff-product check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top

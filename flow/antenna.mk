@@ -1,7 +1,7 @@
 # STRICTER ANTENNA CHECK
 # The top's GDS holds the lanes whole, so nets across a lane edge are judged
 # with the gates and diodes on both sides.
-ANTENNA_DIR ?= build/antenna
+ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_THREADS ?= $(or $(TOOL_THREADS),4)
 ANTENNA_TIMEOUT ?= 3600
 TOP_GDS ?= $(TOP_DIR)/pnr/final.gds

@@ -1,7 +1,7 @@
 # HAND-OFF BUDGETS AND SCAN DESCRIPTION
 # Read after flow/top.mk and tools/scan.mk, whose sign-off runs, flat clock
 # reports and scan netlists these take.
-HANDOFF_EXTRA_DIR    ?= build/handoff_extra
+HANDOFF_EXTRA_DIR    ?= $(BUILD)/handoff_extra
 BUDGETS_DIR          ?= $(HANDOFF_EXTRA_DIR)/budgets
 SCAN_DESCRIPTION_DIR ?= $(HANDOFF_EXTRA_DIR)/scan
 INSERTION_DIR         = $(BUDGETS_DIR)/insertion
@@ -12,9 +12,9 @@ INSERTION_DIR         = $(BUDGETS_DIR)/insertion
 handoff-budgets:
 	rm -rf $(BUDGETS_DIR)
 	mkdir -p $(BUDGETS_DIR) $(INSERTION_DIR)
-	python3 flow/write_budgets.py ports signoff/bdu_lane.toml $(LANE_SIGNOFF)/layout/final.v \
+	python3 flow/write_budgets.py ports signoff/$(LANE_NAME).toml $(LANE_SIGNOFF)/layout/final.v \
 	  $(LANE_SIGNOFF)/report.json $(BUDGETS_DIR)/bdu_lane_ports.tcl
-	python3 flow/write_budgets.py ports signoff/bdu_top.toml $(TOP_SIGNOFF)/layout/final.v \
+	python3 flow/write_budgets.py ports signoff/$(TOP_NAME).toml $(TOP_SIGNOFF)/layout/final.v \
 	  $(TOP_SIGNOFF)/report.json $(BUDGETS_DIR)/bdu_top_ports.tcl
 	for corner in slow fast; do \
 	  FLAT_CORNER=$$corner INSERTION_REPORT=$(INSERTION_DIR)/insertion_$$corner.rpt $(FLAT_ENV) \

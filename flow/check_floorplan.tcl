@@ -75,6 +75,10 @@ set utilization [expr {$row_area > 0 ? $start_area / $row_area : 0}]
 set utilization_detail [format "%.1f%% of %.0f um2 of rows (target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
   $row_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $utilization_detail
+if {[info exists utilization_max]} {
+  check "utilization ceiling" [expr {$utilization <= $utilization_max}] \
+    [format "%.2f%% at most %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+}
 
 # MACROS
 # Every bank has its signal pins along one long edge of its own outline. The

@@ -53,15 +53,24 @@ check-models: $(TOP_VIEW_LIBS) $(TOP_VIEW_REFERENCES) flow/check_models.py
 
 # HAND-OFF
 # The views chip integration takes, from the last whole sign-off run of each level.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # PORTS
-# The top's pins and outline must stay those of release 1.1, so that the chip's floorplan does not change.
+# The two-stage unit's pins and outline must stay those of release 1.1, so that
+# the chip's floorplan does not change. The one-stage unit keeps the same pins
+# on the same edges in the same order, placed along its own outline, and its own
+# abstract of release 4.0 is then held exactly.
+ifeq ($(STAGES),1)
+PORTS_REFERENCE ?= flow/reference/bdu_top_s1_4_0_ports.txt
+PORTS_OPTIONS = --reference $(PORTS_REFERENCE) --order-reference flow/reference/bdu_top_1_1_ports.txt
+else
 PORTS_REFERENCE ?= flow/reference/bdu_top_1_1_ports.txt
+PORTS_OPTIONS = --reference $(PORTS_REFERENCE)
+endif
 
 check-ports: $(TOP_VIEW_LEF)
-	python3 flow/check_ports.py --lef $(TOP_VIEW_LEF) --reference $(PORTS_REFERENCE) > $(TOP_VIEWS_DIR)/check_ports.rpt; \
+	python3 flow/check_ports.py --lef $(TOP_VIEW_LEF) $(PORTS_OPTIONS) > $(TOP_VIEWS_DIR)/check_ports.rpt; \
 	  status=$$?; tail -2 $(TOP_VIEWS_DIR)/check_ports.rpt; exit $$status
 
 handoff: abstract-top timing-models-top check-models handoff-budgets check-scan-description
@@ -87,7 +96,7 @@ handoff: abstract-top timing-models-top check-models handoff-budgets check-scan-
 	mkdir -p $(HANDOFF_DIR)/budgets $(HANDOFF_DIR)/scan
 	cp $(BUDGETS_DIR)/*.tcl $(BUDGETS_DIR)/*.sdc $(HANDOFF_DIR)/budgets/
 	cp $(SCAN_DESCRIPTION_DIR)/bdu_top_scan.json $(SCAN_DESCRIPTION_DIR)/bdu_top_scan.txt $(HANDOFF_DIR)/scan/
-	{ echo "commit $$(git rev-parse HEAD)"; \
+	{ echo "product $(TOP_NAME), CORRECTION_STAGES = $(STAGES)"; echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git --no-optional-locks status --porcelain | wc -l); \
 	  if [ $$changes -eq 0 ]; then echo "tree clean"; \
 	  else echo "tree modified, $$changes paths:"; git --no-optional-locks status --porcelain | sed 's/^/  /'; fi; \

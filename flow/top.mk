@@ -1,10 +1,10 @@
-TOP_PNR_DIR ?= build/bdu_top/pnr
-TOP_NETLIST ?= build/bdu_top/synth/bdu_top.v
+TOP_PNR_DIR ?= $(BUILD)/bdu_top/pnr
+TOP_NETLIST ?= $(BUILD)/bdu_top/synth/bdu_top.v
 TOP_SDC ?= constraints/bdu_top_func.sdc
-LANE_LEF ?= build/bdu_lane/pnr/bdu_lane.lef
-LANE_LIB_SLOW ?= build/bdu_lane/pnr/bdu_lane_slow.lib
-LANE_LIB_FAST ?= build/bdu_lane/pnr/bdu_lane_fast.lib
-LANE_GDS ?= build/bdu_lane/pnr/final.gds
+LANE_LEF ?= $(BUILD)/bdu_lane/pnr/bdu_lane.lef
+LANE_LIB_SLOW ?= $(BUILD)/bdu_lane/pnr/bdu_lane_slow.lib
+LANE_LIB_FAST ?= $(BUILD)/bdu_lane/pnr/bdu_lane_fast.lib
+LANE_GDS ?= $(BUILD)/bdu_lane/pnr/final.gds
 OPENROAD ?= openroad
 STA ?= sta
 PNR_THREADS ?= $(or $(TOOL_THREADS),4)
@@ -93,9 +93,9 @@ check-floorplan-top: $(TOP_PNR_DIR)/4_place.odb
 # Both levels are read from the last whole sign-off runs, which keep the
 # netlist and the extracted parasitics of each layout. The static timer
 # runs these, because it keeps the lanes as hierarchy under the top.
-TOP_SIGNOFF ?= build/signoff/bdu_top
-LANE_SIGNOFF ?= build/signoff/bdu_lane
-FLAT_DIR ?= build/bdu_top/flat
+TOP_SIGNOFF ?= $(BUILD)/signoff/bdu_top
+LANE_SIGNOFF ?= $(BUILD)/signoff/bdu_lane
+FLAT_DIR ?= $(BUILD)/bdu_top/flat
 FLAT_ENV = TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
   TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics LANE_PARASITICS=$(LANE_SIGNOFF)/parasitics FLAT_DIR=$(FLAT_DIR)
 

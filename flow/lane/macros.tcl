@@ -98,6 +98,21 @@ foreach {mouth_x low high} [list \
   $mouth setSoft
 }
 
+# BAND WEST ENDS
+# Between the west ends of the two bands the only upright way is the core
+# margin, so where west_end_depth is set, soft blockages keep the first
+# placement out of those ends as well.
+if {$west_end_depth > 0} {
+  foreach {low high} [list \
+      [expr {$bottom_row + $table_height + $macro_halo_y}] [expr {$top_row - $macro_halo_y}] \
+      [expr {$j1_row + $jacobian_height + $macro_halo_y}] [expr {$j0_row - $macro_halo_y}]] {
+    set west_end [odb::dbBlockage_create $block \
+      [expr {round($core_x0 * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round(($core_x0 + $west_end_depth) * $dbu)}] [expr {round($high * $dbu)}]]
+    $west_end setSoft
+  }
+}
+
 puts [format "bands: crossbar %.2f um, stages %.2f um" \
   [expr {$top_row - $bottom_row - $table_height}] [expr {$j0_row - $j1_row - $jacobian_height}]]
 save_stage 2_macros

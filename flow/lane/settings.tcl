@@ -1,16 +1,31 @@
 # CONSTRAINTS
 set flow_constraints [file join [file dirname [info script]] flow.sdc]  ;# the layout's own, beside the SDC
 
+# PRODUCT
+# STAGES in the environment chooses the product, 2 (the default) or 1. Only the
+# outline differs; see the floorplan notes for each product's arithmetic.
+set stages [expr {[info exists ::env(STAGES)] ? $::env(STAGES) : 2}]
+
 # FLOORPLAN
 set design bdu_lane
-set die_width 1172.64                   ;# 2443 sites
-set die_height 945.00                   ;# 2250 tracks, 246 rows in the core
+if {$stages == 1} {
+  set die_width 1106.40                 ;# 2305 sites
+  set die_height 895.86                 ;# 2133 tracks, 233 rows in the core
+  set spine_clearance 235.0             ;# logic column east of every macro
+  set west_end_depth 40.0               ;# soft blockage at the west end of each band
+} else {
+  set die_width 1172.64                 ;# 2443 sites
+  set die_height 945.00                 ;# 2250 tracks, 246 rows in the core
+  set spine_clearance 250.0
+  set west_end_depth 0.0
+}
 set core_margin_x 7.68                  ;# 16 sites
 set core_margin_y 7.56                  ;# two rows
 set site CoreSite
 set signal_layers Metal1-Metal5
 set utilization_target 0.62
 set utilization_tolerance 0.02
+set utilization_max 0.625
 
 # MACROS
 set inverse_table_master RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -20,7 +35,6 @@ set macro_halo_y 5.0                    ;# and this far north and south, in fron
 set macro_gap 20.0                      ;# between the two banks of a row, the only upright way past them
 set back_gap 10.0                       ;# between the backs of J1 and T0/T1
 set band_min_height 40.0                ;# free height that a pin edge must face
-set spine_clearance 250.0               ;# logic column east of every macro
 set mouth_depth 20.0
 set mouth_width 20.0
 

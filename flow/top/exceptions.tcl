@@ -13,4 +13,13 @@ proc set_flow_exceptions {} {
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
   set_multicycle_path 5 -setup -from [get_ports {test_mode scan_en}]
   set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
+
+  # The test ports are also timed against hclk, and the crossing bound from
+  # hclk to clk would cut their five periods to one there. The one-stage unit,
+  # whose lanes take scan_en 0.45 ns later, keeps the five periods on that
+  # side too. The two-stage unit's layout of release 3.0 was made without this
+  # line, and meets the single period.
+  if {[info exists ::env(STAGES)] && $::env(STAGES) == 1} {
+    set_max_delay 36.0 -from [get_ports {test_mode scan_en}] -to [get_clocks clk]
+  }
 }
