@@ -111,6 +111,13 @@ set layer_adjustments {
   Metal4 0.1
   Metal5 0.15
 }
+# The one-stage lane carries about 40 nets between the west halves of its two
+# bands, and its only upright way there is the 7.68 um core margin, which
+# holds no cells. Its first global routes overflowed the adjusted Metal2
+# capacity there by one track on 17 gcell edges, with free tracks on all.
+if {$stages == 1} {
+  dict set layer_adjustments Metal2 0.2
+}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
