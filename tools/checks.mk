@@ -34,6 +34,14 @@ LANE_UNIT_DIR ?= $(BUILD)/lane_unit
 test-lane-unit:
 	$(call run_bench,lane unit bench,-f tests/lane/files.f $(SIM_DEFINES),bdu_lane_unit_tb,$(LANE_UNIT_DIR),300,BENCH PASS,INFO|FAIL|BENCH)
 
+# REGISTERS BENCH
+# The main-domain registers alone, with the one-stage unit's refusal hold
+# checked cycle by cycle on each side of its bound.
+REGISTERS_DIR ?= $(BUILD)/registers
+
+test-registers:
+	$(call run_bench,registers bench,-f tests/registers/files.f $(SIM_DEFINES),bdu_registers_tb,$(REGISTERS_DIR),120,BENCH PASS,INFO|FAIL|BENCH)
+
 # TEST PORT CHECK
 # The scan bench's check of test_mode and scan_en alone, on changes inside clk periods
 # of 40, 36 and 7.2 ns: it must pass the first two and fail the third.
@@ -42,4 +50,4 @@ TEST_PORT_DIR ?= $(BUILD)/test_port_check
 test-port-check:
 	$(call run_bench,test-port-check,-f tests/scan/port_check.f,bdu_test_port_check_tb,$(TEST_PORT_DIR),60,CHECK PASS,INFO|FAIL|CHECK)
 
-.PHONY: xprop xprop-gates test-lane-unit test-port-check
+.PHONY: xprop xprop-gates test-lane-unit test-registers test-port-check
