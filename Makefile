@@ -146,7 +146,7 @@ check-spares-top: $(TOP_DIR)/pnr/final.def
 # exist, and every step runs even when an earlier one fails. The product steps run
 # for both products, the two-stage unit first.
 CI_COMMON_STEPS = test-model test-port-check
-CI_PRODUCT_STEPS = test-lane test-top test-lane-unit xprop \
+CI_PRODUCT_STEPS = test-lane test-top test-lane-unit test-registers xprop \
   place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane check-spares-lane \
   equiv-lane-layout synth-top place-top check-floorplan-top early-top-layout final-top check-route-top \
   check-spares-top equiv-top-layout

@@ -29,7 +29,7 @@ set area [expr {$die_width * $die_height}]
 check {$aspect >= 1.330 && $aspect <= 1.337} [format "die aspect %.4f within 1.330 to 1.337" $aspect]
 # Each product's frozen outline
 set stages [expr {[info exists ::env(STAGES)] ? $::env(STAGES) : 2}]
-set area_limit [dict get {2 4940000 1 4940000} $stages]
+set area_limit [dict get {2 4940000 1 4444875} $stages]
 check {$area <= $area_limit} [format "die area %.0f um2 at most %d, the frozen outline" $area $area_limit]
 
 # LANES

@@ -43,3 +43,9 @@ reason = "the scan flops are swapped in and stitched after the floorplan, and sc
 
 [decks]
 extra_rules = true                      # the kit's extra DRC rules, which a release of over 10,000 cells leaves out
+
+# OUTLINE
+# The one-stage lane's outline of release 4.0, 1,106.40 x 895.86 um, frozen.
+[[goal]]
+figure = "die_area_um2"
+max = 991180

@@ -66,3 +66,9 @@ reason = "test mode bypasses the reset synchronizers, and rst_n is held inactive
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ transfers alike, so only htrans[1] is read"
+
+# OUTLINE
+# The one-stage unit's outline of release 4.0, 2,434.56 x 1,825.74 um, frozen.
+[[goal]]
+figure = "die_area_um2"
+max = 4444875
