@@ -258,8 +258,18 @@ A transfer gets ERROR and has no effect when:
 - ``hsize`` is not a word or ``haddr[1:0]`` is not 0,
 - its address is unmapped, or it writes ID, STATUS or a counter,
 - it reads or writes a table while ``run`` is set or a ray is in the unit,
+  and in the one-stage unit also within 24 ``clk`` cycles after the unit
+  goes idle, as the main domain sees it,
 - the main domain is in reset as the fabric domain sees it (STATUS bit 1 set),
   except for a STATUS read, which gives OKAY with 0x00000003.
+
+An access that waits behind another one can take up to about 170 ns to
+reach the main domain, and the one-stage unit drains in 23 cycles (165.6 ns
+at 7.2 ns). The hold there keeps an access that was taken while a ray was in
+the unit from completing with OKAY. In the one-stage unit, software that
+loads tables after clearing ``run`` waits until STATUS reads idle and then
+24 ``clk`` cycles more, or repeats an access that got ERROR, which had no
+effect.
 
 Register and table accesses cross into the main domain through a four-phase
 request and acknowledge handshake. An access waiting on the handshake when

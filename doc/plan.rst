@@ -698,6 +698,136 @@ the south edge within the spine. The sizes are derived from the first
 synthesis in doc/floorplan.rst, which also gives the lane's macro placement
 and pin plan.
 
+One-stage unit
+--------------
+
+From release 4.0 the same RTL also gives a product with one correction stage
+per lane, built with ``BDU_CORRECTION_STAGES`` defined as 1. Its sign-off
+names are ``bdu_lane_s1`` and ``bdu_top_s1``, and its build and hand-off
+folders are its own (``make STAGES=1``). The modules keep their names, so a
+chip library holds one product or the other. Each lane still takes one ray
+every other cycle and the unit two rays per cycle, with a latency of 23
+cycles instead of 30. The accuracy cost is in runs/model_accuracy.txt
+(noiseless rms 14.55 against 12.35 water LSB, 20.27 against 17.21 bone LSB).
+Clocks, modes, ports, port budgets, grids and the release grade of 7.2 ns
+with the 125 MHz grade on the same layout are those of the two-stage unit.
+
+Size
+~~~~
+
+The first synthesis of the one-stage lane, with the same script, gives
+16,817 cells of 229,856 um2 with 1,705 flops, against 20,685 cells of
+290,784 um2 with 2,285 flops for the two-stage lane of release 3.0. The
+stage is 3,536 cells of 49,508 um2, with 381 flops, because the first
+stage carries no bypass registers. The locked limit plans 38,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Two-stage lane (um2)
+     - One-stage lane (um2)
+   * - interpolator
+     - 120,932
+     - 120,183
+   * - stages
+     - 109,104
+     - 49,508
+   * - gather and crossbar
+     - 20,962
+     - 20,881
+   * - lane registers and gates
+     - 24,949
+     - 24,383
+   * - table port, Jacobian banks, reset
+     - 14,838
+     - 14,902
+   * - lane
+     - 290,784
+     - 229,856
+
+Outline
+~~~~~~~
+
+The outline follows the two-stage unit's rules: lanes 2x2 around a spine of
+at least 220 um, channels of 29.82 um, a die aspect of 1.330 to 1.337, and a
+lane start utilization of 62% +- 2, at most 62.5%, with every flop at its
+scan size. The six banks, their halos, the back gap and the core margins are
+unchanged, so the lane keeps its macro arrangement and only its bands and
+its logic column shrink. The smallest outline is the one with the fewest rows
+that keeps the start utilization at or below 62.5%.
+
+- Cells. 229,856 um2, and the 1,705 scan twins add 1,705 x 14.52 =
+  24,757 um2, so the cells take 254,613 um2.
+- Rows. At 62.5% they need at least 407,381 um2, and at 62.0% 410,666 um2.
+- Core. Rows plus the banks (505,241 um2) plus the core that halos and gaps
+  cut from the rows, 48,064 um2 on the first floorplan, give about
+  961,000 um2.
+- Aspect. As for the two-stage unit, W = 1.3333 H - 87.32 um at the least
+  spine, and (W - 15.36)(H - 15.12) is the core.
+- Result. H = 895.86 um (233 rows) and W = 1,106.88 um at 4:3. The first
+  floorplan measured 62.41% of 408,030 um2. A trial with 232 rows
+  (892.08 x 1,102.08 um) measured 63.72% and fails the ceiling. At 233 rows
+  the lane can lose one site of width without moving the top's outline,
+  which the height sets: 1,106.40 um gives 62.48% of 407,607 um2, and a
+  further site gives 62.54%.
+
+The lane is therefore 1,106.40 x 895.86 um (2,305 sites, 233 rows), 0.991 mm2
+against 1.108 mm2. The top is 2 x 895.86 + 29.82 + 2 x 2.10 = 1,825.74 um
+high and 4/3 of that, 2,434.56 um on the site grid, wide, with a spine of
+221.76 um. Its area is 4.445 mm2 against 4.936 mm2 for the two-stage top.
+These outlines are frozen as die-area goals in the one-stage unit's
+configurations.
+
+Bands and logic column
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both bands again share the height that the banks and the back gap leave,
+122.40 um for the crossbar band and 123.14 um for the stage band. The stage
+band then holds one stage and the Jacobian logic, about 65,000 um2 with scan,
+in 96,600 um2 of rows (67%), where the two-stage unit's two stages did not
+fit their band and spilled into the column. The logic column east of the
+inverse-table banks is 237.6 um wide against 303.8 um. Its rule in the
+floorplan check is 235 um for this product, against 250 um for the two-stage
+lane.
+
+About 40 nets join the west halves of the two bands (side registers of the
+lane and the Jacobian address), and their only upright way past the banks
+there is the 7.68 um core margin west of them. Soft blockages 40 um deep at
+the west end of each band keep the first placement out of those ends, and
+the global router keeps back 20% of Metal2's capacity, not 30%, so that the
+margin, which has no cells, passes them (Glaslyn-BDU design review, section
+"One-stage unit of release 4.0").
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The lane's tree and the bank lead are built by the same scripts. Of the
+0.7 ns of skew over both levels we keep 0.1 ns in hand, so the lane's tree
+may spend 0.3 ns and the whole 0.6 ns, and of the bank lead's 0.6 ns bound
+we keep 0.1 ns, so the largest lead without derate must stay at or below
+0.5 ns. The smaller lane shortens its tree, so both margins should be
+easier to hold than in the two-stage lane. The release run's clock check
+gives both figures.
+
+The lanes face the spine as before, the spine and channels keep their
+widths, and the top's height falls by 98 um, so no wire between a lane pin
+and the spine is longer than in the two-stage top. The lane's port budgets
+(1.6 ns in and out) and the test-port budgets (Glaslyn-BDU constraints)
+therefore hold unchanged.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+A table access crosses the register bridge in up to about 170 ns (24 clk
+cycles at 7.2 ns with ``hclk`` at 20 ns) when it waits behind an earlier
+access. The one-stage unit drains in 23 cycles, 165.6 ns, so an access taken
+while its last ray was in the unit could reach the main domain after the
+unit went idle and complete with OKAY. In the one-stage unit the main side
+therefore refuses table accesses for 24 ``clk`` cycles after the unit goes
+idle (Glaslyn-BDU interface, section "Responses"). The two-stage unit drains
+in 216 ns and builds without the hold.
+
 Revisions
 ---------
 
@@ -711,3 +841,5 @@ Revisions
   outline, clocks and budgets are those of release 1.1. Its lanes bypass a
   correction stage whose node equals the node of the stage ahead (section
   "Gauss-Newton stage"), to meet the power target (section "Power").
+- Release 4.0 adds the one-stage unit on its own outline (section
+  "One-stage unit"). The two-stage unit is built as in release 3.0.
