@@ -111,8 +111,8 @@ TOP_SIGNOFF  ?= $(BUILD)/signoff/bdu_top
 check-currents:
 	python3 flow/check_currents.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --cell-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_LEF) \
-	  --level bdu_lane $(LANE_SIGNOFF) signoff/bdu_lane.limits.toml \
-	  --level bdu_top $(TOP_SIGNOFF) signoff/bdu_top.limits.toml \
+	  --level $(LANE_NAME) $(LANE_SIGNOFF) signoff/$(LANE_NAME).limits.toml \
+	  --level $(TOP_NAME) $(TOP_SIGNOFF) signoff/$(TOP_NAME).limits.toml \
 	  --budget 3.0
 
 # CONSTRAINTS ON THE PLACED LAYOUT

@@ -197,6 +197,83 @@ resets in mid-stream, table reads, one and two stages), with no difference.
        stage 2 read conditional.
      - this review
 
+One-stage unit of release 4.0
+-----------------------------
+
+The plan for the one-stage unit (Glaslyn-BDU plan, section "One-stage
+unit") was reviewed in the same way, against the requirements, the plan and
+the RTL, by working its outline arithmetic, its bands and the register
+bridge's timing at 7.2 ns through the first synthesis, floorplan and global
+route of the one-stage lane and a first run of the locked testbench at one
+stage. Each finding below was fixed before the release run, except O6, which
+is a property of the testbench and stands as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - The testbench's ``errors`` run clears ``run`` with a table read
+       pipelined behind the CTRL write. At 7.2 ns the one-stage unit drains
+       in 165.6 ns, the read reached the main domain after the last ray had
+       left and got OKAY, although it was taken while a ray was in the unit.
+     - high
+     - The one-stage unit refuses table accesses for 24 ``clk`` cycles after
+       it goes idle, which covers the bridge's crossing of up to about
+       170 ns. The two-stage unit builds without the hold.
+     - ``errors`` at one stage (``make STAGES=1 test-top``), which failed
+       without the hold; ``make test-registers``
+   * - O2
+     - A hold of 1 to 31 cycles passes every run of the testbench at 7.2
+       and 8.0 ns, so its bound is untested there, and a mutant of the
+       constant would survive.
+     - low
+     - A testbench of the registers alone places table accesses on each
+       side of the bound, cycle by cycle.
+     - ``make test-registers``, which fails on copies with a hold of 23, 25
+       and 0
+   * - O3
+     - At the 4:3 outline the logic column beside the inverse-table banks is
+       237.6 um, and the floorplan check's 250 um column, derived for two
+       stages, fails.
+     - low
+     - The column rule is a product setting, 235 um for one stage.
+     - ``make STAGES=1 check-floorplan-lane``
+   * - O4
+     - About 40 nets join the west halves of the two bands, and the 7.68 um
+       west core margin is their only upright way. The first global routes
+       overflowed its adjusted Metal2 capacity by one track on 17 gcell
+       edges.
+     - medium
+     - Soft blockages 40 um deep at the west end of each band, and 20% of
+       Metal2 kept back instead of 30% in the one-stage lane.
+     - global route of the one-stage lane, which fails on any overflow
+       (``make STAGES=1 grt-lane``)
+   * - O5
+     - The one-stage lane takes ``scan_en`` 0.45 ns later than the
+       two-stage lane. In the top's flow the crossing bound from ``hclk`` to
+       ``clk`` cut the test ports' five periods to one, and the path missed
+       it by 0.05 ns. Sign-off holds the port constant, so only the flow
+       saw it.
+     - low
+     - The one-stage top's flow keeps the five periods on the ``hclk`` side
+       as well, which the scan bench's assertion on the test ports covers.
+     - ``make STAGES=1 check-route-top``; ``make test-port-check``
+   * - O6
+     - The locked testbench takes ``+period_ns`` from the design's first
+       clock, and the one-stage limits give 7.2 ns as the longest ``clk``
+       period in func mode, while the 125 MHz grade times the same layout
+       at 8.0 ns.
+     - low
+     - The grade runs under names of their own, with design descriptions at
+       8.0 ns, as in release 3.0.
+     - ``make STAGES=1 grade-8.0ns``
+
 Notes
 -----
 
