@@ -32,7 +32,7 @@ $(TOP_VIEW_LEF): $(VIEW_PNR_DIR)/final.odb flow/top/abstract.tcl flow/top/abstra
 	tail -1 $(TOP_VIEWS_DIR)/abstract_check.rpt
 
 # One mode and corner a session, as at sign-off.
-$(TOP_VIEWS_DIR)/bdu_top_%.lib: flow/top/timing_model.tcl $(VIEW_INPUTS)
+$(TOP_VIEWS_DIR)/bdu_top_%.lib: flow/top/timing_model.tcl flow/sort_timing_groups.py $(VIEW_INPUTS)
 	mkdir -p $(TOP_VIEWS_DIR)
 	case=$*; MODEL_MODE=$${case%_*} FLAT_CORNER=$${case#*_} $(VIEW_ENV) $(STA) -no_splash -threads $(PNR_THREADS) \
 	  -exit flow/top/timing_model.tcl > $(TOP_VIEWS_DIR)/timing_model_$*.log 2>&1 \

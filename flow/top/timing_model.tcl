@@ -38,8 +38,19 @@ if {[regsub -line {^(\s*area : [0-9.]+)\s*$} $text {\1;} text] != 1} {
   puts "FAIL $mode $corner: no area line in the view"
   exit 1
 }
-set channel [open $file w]
+set channel [open $file.part w]
 puts -nonewline $channel $text
 close $channel
+
+# ARC ORDER
+# The writer lists the arcs of a pin that meets both clocks (rst_n) in the
+# address order of the clock edges, which follows the size of the environment.
+# The arcs are sorted after writing, so that every run gives the same view.
+file delete $file
+if {[catch {exec python3 [file dirname [info script]]/../sort_timing_groups.py $file.part $file} result]} {
+  puts "FAIL $mode $corner: arcs not sorted\n$result"
+  exit 1
+}
+puts $result
 file delete $file.part
 puts "timing view of $mode at $corner written"
