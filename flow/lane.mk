@@ -71,7 +71,7 @@ $(LANE_PNR)/bdu_lane_%.lib: $(LANE_PNR)/final.odb $(LANE_FLOW)/timing_view.tcl
 	  > $(LANE_PNR)/logs/timing_view_$*.log 2>&1 || (tail -20 $(LANE_PNR)/logs/timing_view_$*.log; exit 1)
 
 # The picture is drawn by OpenROAD from the DEF.
-doc/lane_placed.png: $(LANE_PNR)/6_place.odb $(LANE_FLOW)/picture.tcl
+doc/lane$(PRODUCT_SUFFIX)_placed.png: $(LANE_PNR)/6_place.odb $(LANE_FLOW)/picture.tcl
 	$(LANE_ENV) STAGE=6_place IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit $(LANE_FLOW)/picture.tcl \
 	  > $(LANE_PNR)/logs/picture.log 2>&1 || (tail -20 $(LANE_PNR)/logs/picture.log; exit 1)
 
@@ -79,12 +79,12 @@ abstract-lane: $(LANE_PNR)/bdu_lane.lef $(LANE_PNR)/bdu_lane_slow.lib $(LANE_PNR
   $(LANE_PNR)/bdu_lane_fast.lib
 # The routed picture shows Metal5 alone, which carries the bands' wires over
 # the banks.
-doc/lane_routed.png: $(LANE_PNR)/final.odb $(LANE_FLOW)/picture.tcl
+doc/lane$(PRODUCT_SUFFIX)_routed.png: $(LANE_PNR)/final.odb $(LANE_FLOW)/picture.tcl
 	$(LANE_ENV) STAGE=final IMAGE=$@ WIDTH=480 \
 	  HIDDEN_LAYERS="TopMetal1 TopMetal2 Metal1 Metal2 Metal3 Metal4" QT_QPA_PLATFORM=offscreen openroad -exit $(LANE_FLOW)/picture.tcl \
 	  > $(LANE_PNR)/logs/picture_routed.log 2>&1 || (tail -20 $(LANE_PNR)/logs/picture_routed.log; exit 1)
 
-picture-lane: doc/lane_placed.png doc/lane_routed.png
+picture-lane: doc/lane$(PRODUCT_SUFFIX)_placed.png doc/lane$(PRODUCT_SUFFIX)_routed.png
 
 # CHECKS
 check-floorplan-lane: $(LANE_PNR)/6_place.odb

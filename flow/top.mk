@@ -31,8 +31,8 @@ route-top: $(TOP_PNR_DIR)/7_route.odb
 eco-top: $(TOP_PNR_DIR)/8_eco.odb
 final-top: $(TOP_PNR_DIR)/final.def
 gds-top: $(TOP_PNR_DIR)/final.gds
-picture-top: doc/top_placed.png
-picture-routed-top: doc/top_routed.png
+picture-top: doc/top$(PRODUCT_SUFFIX)_placed.png
+picture-routed-top: doc/top$(PRODUCT_SUFFIX)_routed.png
 
 # STAGES
 $(TOP_PNR_DIR)/1_floorplan.odb: flow/top/floorplan.tcl flow/common/tracks.tcl $(TOP_STAGE_SCRIPTS) \
@@ -77,11 +77,11 @@ $(TOP_PNR_DIR)/final.gds: $(TOP_PNR_DIR)/final.def flow/top/gds.py $(LANE_GDS) $
 	  klayout -zz -r flow/top/gds.py > $(TOP_PNR_DIR)/gds.log 2>&1 || (tail -20 $(TOP_PNR_DIR)/gds.log; exit 1)
 
 # PICTURES
-doc/top_placed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/4_place.odb
+doc/top$(PRODUCT_SUFFIX)_placed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/4_place.odb
 	PICTURE_DEF=$(TOP_PNR_DIR)/4_place.def PICTURE_FILE=$@ LANE_LEF=$(LANE_LEF) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture.log 2>&1
 
-doc/top_routed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/final.def
+doc/top$(PRODUCT_SUFFIX)_routed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/final.def
 	PICTURE_DEF=$(TOP_PNR_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIRES=1 LANE_LEF=$(LANE_LEF) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture_routed.log 2>&1
 
