@@ -777,3 +777,141 @@ lies more than 150 um from every group. Tie nets and spare gates are marked
 don't-touch, so repair leaves them alone. The spare flops are left
 unmarked, and the spare check confirms that each group still has its flop in
 the final layout.
+
+One-stage unit
+--------------
+
+.. image:: lane_s1_placed.png
+
+The one-stage lane keeps the two-stage lane's arrangement: the six banks in
+a column on the west side, the crossbar band between the inverse-table rows,
+the stage band between the Jacobian banks, and the logic column between the
+banks and the pins. Only the outline, the bands and the column shrink. The
+arithmetic is in the Glaslyn-BDU plan, section "One-stage unit". The figures
+below are of the run ``record-4.0-s1`` (run record "One-stage unit").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two-stage unit
+     - One-stage unit
+   * - lane outline
+     - 1,172.64 x 945.00 um (246 rows)
+     - 1,106.40 x 895.86 um (233 rows)
+   * - lane start utilization
+     - 62.0% of 522,816 um2
+     - 62.48% of 407,607 um2
+   * - crossbar band, stage band
+     - 148.86 um, 145.82 um
+     - 122.40 um, 123.14 um
+   * - logic column beside the inverse-table banks
+     - 303.8 um
+     - 237.6 um
+   * - top outline
+     - 2,565.60 x 1,924.02 um
+     - 2,434.56 x 1,825.74 um
+   * - spine
+     - 220.32 um
+     - 221.76 um
+
+Macros
+~~~~~~
+
+The script places the banks from the core as before. Positions are
+lower-left corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - Position (um)
+   * - T0, T1
+     - R0
+     - 7.68, 321.30 and 444.48, 321.30
+   * - T2, T3
+     - MX
+     - 7.68, 7.56 and 444.48, 7.56
+   * - J0
+     - R0
+     - 7.68, 767.34
+   * - J1
+     - MX
+     - 7.68, 525.42
+
+The logic column is 237.6 um wide, and the floorplan check holds it to at
+least 235 um for this product.
+
+Bands and routing
+~~~~~~~~~~~~~~~~~
+
+The first global route of the one-stage lane overflowed the adjusted
+Metal2 capacity of the west core margin by one track on 17 gcell edges,
+between y = 518 and 641 um, beside J1. About 40 nets join the west halves
+of the two bands there: side registers of the lane, the fraction that feeds
+the Jacobian address, and table-port wires. West of the logic column the
+margin is their only upright way past the banks. Two changes were taken:
+
+- soft blockages 40 um deep over the west end of each band, so that the
+  first placement leaves those ends free, and
+- Metal2 keeps back 20% of its capacity from the global router instead of
+  30%, because the margin has no cells and needs no room for pin access.
+
+With the blockages alone the route passed at 1,106.88 um and overflowed
+again at 1,106.40 um. A region adjustment over the margin cut its capacity
+to two tracks whatever share was given, and a margin of 9.6 um still
+overflowed. With both changes the global route has no overflow and the
+detailed route no violation. The two-stage lane keeps 30%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the same script. Over both levels, in the clock check
+of ``record-4.0-s1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Kept in hand
+     - One-stage unit
+   * - insertion, slow
+     - 5.1 ns
+     -
+     - 2.016 ns
+   * - skew without derate, slow and fast
+     - 0.7 ns
+     - 0.1 ns
+     - 0.469 and 0.192 ns
+   * - least bank lead with derate, slow
+     - at least 0.09 ns
+     -
+     - 0.194 ns
+   * - largest bank lead without derate, slow
+     - at most 0.6 ns
+     - 0.1 ns
+     - 0.313 ns
+   * - top to lane clock pin, slow
+     - 1.8 ns
+     -
+     - 0.749 to 0.757 ns
+
+Both margins the plan keeps hold, with 0.231 ns of skew and 0.287 ns of
+lead to spare against the limits, where the two-stage unit of release 3.0
+had 0.110 and 0.016 ns.
+
+Top
+~~~
+
+.. image:: top_s1_routed.png
+
+The top's scripts compute every size from the lane's abstract, so the
+one-stage top needed no edit. Its die is 2,434.56 x 1,825.74 um (aspect
+1.3335), with a spine of 221.76 um, 29.82 um channels of five rows and
+2.10 um margins. Its flow keeps the test ports' five periods against
+``hclk`` as well (Glaslyn-BDU design review, item O5). Pins keep the names,
+edges and order of the 1.1 abstract, spaced along the new outline by the
+same script, and ``make STAGES=1 check-ports`` holds them to the one-stage
+abstract of release 4.0.

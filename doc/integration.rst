@@ -149,6 +149,88 @@ flat-timing-top`` repeats it. In ``release-1.0`` it gave a setup WNS of
 0.633 ns (func, slow) and a hold WNS of 0.082 ns (func, fast), and 4.047 ns
 and 0.099 ns in the shift mode; every case met at both corners.
 
+One-stage unit
+--------------
+
+From release 4.0 the unit also comes as a one-stage product, built from the
+same RTL with one correction stage per lane (Glaslyn-BDU plan, section
+"One-stage unit"). It keeps the two-stage unit's function but for the
+latency of 23 cycles and the accuracy in runs/model_accuracy.txt, its ports,
+registers, clocks, modes and budgets, and the pins' names, edges and order.
+Its outline is smaller, so pin positions differ, and in the one-stage unit
+the tables stay refused for 24 ``clk`` cycles after the unit goes idle
+(Glaslyn-BDU interface, section "Responses").
+
+Both products use the cell names ``bdu_top`` and ``bdu_lane`` in their
+views, so a chip library holds one product or the other, never both. Each
+product's hand-off has a folder of its own, and its manifest names the
+product and the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Hand-off folder
+     - Sign-off runs
+     - Outline
+   * - two-stage unit
+     - ``build/handoff/``
+     - ``bdu_lane``, ``bdu_top``
+     - 2,565.60 x 1,924.02 um, pins of the 1.1 abstract
+   * - one-stage unit (``make STAGES=1``)
+     - ``build/s1/handoff/``
+     - ``bdu_lane_s1``, ``bdu_top_s1``
+     - 2,434.56 x 1,825.74 um, pins of its own 4.0 abstract
+
+The constraint files are the same for both products and are copied into
+each hand-off. Each product's 7.2 ns grade takes ``bdu_top_func.sdc`` and
+its 125 MHz grade ``bdu_top_func_8.0ns.sdc``, with ``bdu_top_shift.sdc`` for
+the shift mode in both. The budgets, clock latencies and scan description in
+each folder are that product's own. The one-stage unit's 7,494 scan flops
+stand on the same 18 chains, which are shorter.
+
+Both products were signed off in the run ``record-4.0-s1`` and the release
+runs; the table gives the one-stage unit beside the two-stage unit of 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two-stage unit (``release-3.0b``)
+     - One-stage unit (``record-4.0-s1``)
+   * - sign-off setup and hold slack of the lane, func
+     - +0.153 ns, +0.087 ns
+     - +0.073 ns, +0.078 ns
+   * - sign-off setup and hold slack of the top, func
+     - +0.610 ns, +0.073 ns
+     - +1.290 ns, +0.073 ns
+   * - flat timing, func, setup slow and hold fast
+     - +0.153 ns, +0.059 ns
+     - +0.073 ns, +0.016 ns
+   * - flat timing, shift, setup slow and hold fast
+     - +3.099 ns, +0.059 ns
+     - +1.493 ns, +0.016 ns
+   * - clock insertion and skew over both levels
+     - 2.262 ns, 0.590/0.246 ns
+     - 2.016 ns, 0.469/0.192 ns
+   * - top to lane clock pin, slow corner
+     - 0.854 to 0.858 ns
+     - 0.749 to 0.757 ns
+   * - static IR drop, lane and top, 138.9 MHz currents
+     - 0.088% + 0.269%
+     - 0.122% + 0.203%
+   * - power on the workload, typical corner, 138.9 MHz
+     - 253.14 mW (lane 61.26 mW)
+     - 228.90 mW (lane 55.22 mW)
+   * - scan flops on the 18 chains
+     - 9,809
+     - 7,494
+
+The least hold slack of the one-stage unit in flat timing, +0.016 ns at the
+fast corner, is on ``scan_in[16]`` into the first flop of the top's
+``clk`` chain, whose input budget has no minimum delay. The chip must not
+drive ``scan_in`` sooner after the clock than the budget's 0.0 ns allows.
+
 Pins and routing over the block
 -------------------------------
 

@@ -109,3 +109,20 @@ ci30c,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 3e70db2 (release 3.0
 grade-8.0ns-top-sdc,2026-12-23,top,signoff,,,,,,,,signoff run signoff/bdu_top.toml -D grade=8.0ns --only sdc,constrained,exceptions on the release-3.0b build (bbc27fd) with its own output folder: constrained 19 of 19; exceptions 3 of 3; sdc 21 of 21 passed; 22 s
 scan-out-path,2026-12-23,both,signoff,,,29.640,0.000,0.537,,,flat timing of the shift mode on the release-3.0b build with the case analysis on scan_en taken off: scan_en to scan_out setup +29.640 (clk) and +30.638 ns (hclk) at slow and +31.467/+31.687 at fast; hold +1.446/+1.441 at slow and +0.537/+0.549 at fast; the clk-to-hclk pairings under the 7.2 ns crossing bound read -3.979 (slow) and -1.665 ns (fast)
 ci30d,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 43ee387 (release 3.0 records) with an empty HOME: ci 20 passed and 0 failed in 10 min 31 s
+base30,2026-12-23,both,signoff,20685,,,,,,,make signoff in a fresh clone of d54e619 (release 3.0 records) on this machine; both levels streamed the GDS bytes of release 3.0 (lane 0036931c... top 0b807167...); the lane's lock check failed because that commit lacks the one-stage limits; used as the reference for the two-stage netlists and for the top views' arc order
+s1-synth,2026-12-23,lane_s1,synth,16817,229856,,,,,,first synthesis of the one-stage lane (BDU_CORRECTION_STAGES=1): 1705 flops; stage 0 3536 cells 49508 um2; the two-stage lane has 20685 cells 290784 um2
+s1-bench-errors,2026-12-23,top_s1,bench,,,,,,,,locked testbench at one stage before the refusal hold: design 14/14; bench 14 of 15; errors run failed (table read taken 94 ns before the last egress beat got OKAY); passes at 8.0 ns; with a hold of 1 to 31 cycles all twelve runs pass at 7.2 ns
+s1-floorplan-235,2026-12-23,lane_s1,power,,,,,,,,first outline 1118.88 x 903.42 um (235 rows): start utilization 59.6% of 426941 um2 of rows
+s1-floorplan-233,2026-12-23,lane_s1,power,,,,,,,,1106.88 x 895.86 um (233 rows): 62.41% of 408030 um2
+s1-floorplan-232,2026-12-23,lane_s1,power,,,,,,,,trial 1102.08 x 892.08 um (232 rows): 63.72% of 399694 um2; fails the 62.5% ceiling
+s1-floorplan-1106.40,2026-12-23,lane_s1,power,,,,,,,,trial 1106.40 x 895.86 um: 62.48% of 407607 um2; 1105.92 um gave 62.54% and fails the ceiling
+s1-lane-a,2026-12-23,lane_s1,grt,,,-0.85,-27.69,,17,,1106.88 x 895.86 um: placement wns -0.85 ns; after the tree +0.12 ns; global route overflowed the west core margin by one track on 17 gcell edges (Metal2)
+s1-lane-b,2026-12-23,lane_s1,eco,,,0.069,0.000,0.061,0,0,soft blockages 40 um deep at the west ends of both bands: placement wns -0.29 ns; global route no overflow; eco setup slow -0.159 to +0.069 ns; insertion 1.289 ns; skew 0.224 ns; lead 0.359 ns; its sign-off passed every check up to ir and was stopped when the outline lost a site
+s1-lane-c,2026-12-23,lane_s1,grt,,,,,,18,,1106.40 x 895.86 um with the same blockages: global route overflowed the west margin again (17 vertical and 1 horizontal gcell edges); a region adjustment of the margin cut its capacity to 2 tracks whatever share was given; a 9.6 um west margin still overflowed (18 edges)
+s1-lane-d,2026-12-23,lane_s1,eco,,,0.094,0.000,0.073,0,0,Metal2 keeps back 20% instead of 30%: global route no overflow; route 0 violations; eco setup slow +0.002 to +0.094 ns; hold fast +0.073 ns; insertion 1.155 ns; skew 0.130 ns; lead 0.299 ns
+s1-top-a,2026-12-23,top_s1,eco,1947,44653,-0.055,,0.064,0,0,first one-stage top: flow setup -0.055 ns on scan_en (hclk input delay) to u_lane0/scan_en under the 7.2 ns crossing bound; the lane view's scan_en setup is 3.15 ns against 2.7 ns in the two-stage lane
+s1-top-b,2026-12-23,top_s1,eco,,,0.167,,0.068,0,0,test ports keep five clk periods against hclk in the one-stage top's flow: setup +0.167 ns
+s1-top-c,2026-12-23,top_s1,eco,,,0.287,,0.079,0,0,on the lane of s1-lane-d: die 2434.56 x 1825.74 um (4444874 um2); aspect 1.3335; spine 221.76 um; setup +0.287 ns; hold +0.079 ns
+s1-lane-signoff-b,2026-12-23,lane_s1,signoff,16817,,0.073,0.000,0.078,0,0,signoff run signoff/bdu_lane_s1.toml on s1-lane-d: 29 passed; record failed (no row yet in runs/signoff.csv); power 55.223 mW at 7.2 ns; drc with the extra rules 1427 s; mutant survivor 95 as in the two-stage lane
+s2check,2026-12-23,both,gds,,,,,,,,make gds-lane abstract-lane synth-top gds-top of the two-stage unit in a fresh clone of 7cd1e85: the GDS bytes of release 3.0 at both levels (lane 0036931c... top 0b807167...); 483 s
+ci40a,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 7cd1e85 with an empty HOME: ci 44 passed and 0 failed in 35 min 55 s with three other flows and sign-off runs on the machine at the same time
