@@ -1,6 +1,22 @@
 Release history
 ===============
 
+Release 4.0
+-----------
+
+Release 4.0 (commit dacc8c7) adds the one-stage unit, ``bdu_lane_s1`` and
+``bdu_top_s1``, on its own outline of 2,434.56 x 1,825.74 um, closed at
+7.2 ns with the 125 MHz grade on the same layout, and keeps the two-stage
+unit's layout of 3.0, whose GDS it streams byte for byte. The README gives
+both products' figures, and runs/one_stage.rst the runs, the plan against
+what was measured, and what was tried and dropped. Besides the new product,
+4.0 mends what the review of 3.0 found: the README is short and this
+history holds the earlier releases, the top's 125 MHz grade run includes
+sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks, the top's
+timing views are equal byte for byte after ``make release`` and ``make
+signoff``, one make macro runs the simulation checks, and the lane's flow
+constraints no longer speak of an 8 ns layout.
+
 Release 3.0
 -----------
 

@@ -8,9 +8,11 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-The hand-off is release 3.0, the unit of release 2.1 closed at 7.2 ns
-(138.9 MHz), whose one layout also serves a 125 MHz grade with the 8.0 ns
-constraints (section "Hand-off" below). Its ports, registers, function,
+The hand-off is release 4.0. For the two-stage unit it is the layout of
+release 3.0, the unit of release 2.1 closed at 7.2 ns (138.9 MHz), whose one
+layout also serves a 125 MHz grade with the 8.0 ns constraints (section
+"Hand-off" below). Release 4.0 adds the one-stage unit on a smaller outline
+(section "One-stage unit"). Its ports, registers, function,
 latency, budgets, pins and outline are those of release 1.1, so the chip's
 floorplan does not change. ``make check-ports`` compares every pin's layer,
 shape and place and the outline with the 1.1 abstract and finds them equal.
@@ -225,6 +227,16 @@ runs; the table gives the one-stage unit beside the two-stage unit of 3.0.
    * - scan flops on the 18 chains
      - 9,809
      - 7,494
+   * - 125 MHz grade, setup slow of the lane, the top and flat
+     - +0.953 ns, +1.410 ns, +0.953 ns
+     - +0.873 ns, +2.090 ns, +0.873 ns
+   * - 125 MHz grade, unit power, typical corner
+     - 227.83 mW
+     - 206.10 mW
+
+The one-stage unit's grade runs fail sign-off's period item, because its
+locked limits give 7.2 ns as the longest ``clk`` period; the row stands in
+signoff/pending and every other check of those runs passed.
 
 The least hold slack of the one-stage unit in flat timing, +0.016 ns at the
 fast corner, is on ``scan_in[16]`` into the first flop of the top's

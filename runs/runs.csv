@@ -126,3 +126,10 @@ s1-top-c,2026-12-23,top_s1,eco,,,0.287,,0.079,0,0,on the lane of s1-lane-d: die 
 s1-lane-signoff-b,2026-12-23,lane_s1,signoff,16817,,0.073,0.000,0.078,0,0,signoff run signoff/bdu_lane_s1.toml on s1-lane-d: 29 passed; record failed (no row yet in runs/signoff.csv); power 55.223 mW at 7.2 ns; drc with the extra rules 1427 s; mutant survivor 95 as in the two-stage lane
 s2check,2026-12-23,both,gds,,,,,,,,make gds-lane abstract-lane synth-top gds-top of the two-stage unit in a fresh clone of 7cd1e85: the GDS bytes of release 3.0 at both levels (lane 0036931c... top 0b807167...); 483 s
 ci40a,2026-12-23,both,ci,,,,,,,,.ci/run in a fresh clone of 7cd1e85 with an empty HOME: ci 44 passed and 0 failed in 35 min 55 s with three other flows and sign-off runs on the machine at the same time
+record-4.0-s1,2026-12-23,both_s1,signoff,16817,,0.073,0.000,0.016,0,0,make STAGES=1 signoff-product SIGNOFF_FLAGS=--record in the work tree (the hand-off manifest names f521bb7; its scripts differ from dacc8c7's only in the pictures' names, and the port reference and pending rows came after it): SIGNOFF PASS bdu_lane_s1 (29) and bdu_top_s1 (30) with record not applicable; flat func +0.073/+0.016 ns; skew 0.469/0.192 ns; lead 0.194 to 0.313 ns; IR 0.1218% + 0.2030%; unit 228.90 mW; check-ports failed for want of the one-stage reference, written then from this run's abstract; grade-8.0ns failed on sdc period/func only (lane 28 passed, 49.71 mW, +0.873 ns; top +2.090 ns, unit 206.10 mW); 88 min
+mutant27-lane-unit,2026-12-24,lane_s1,bench,,,,,,,,a copy of the RTL with survivor 27 of the one-stage top's draw (clamp_x || clamp_y stuck at 0 in index_range_flag) fails the lane unit bench at one stage: 224 errors and BENCH FAIL
+ci40b,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of dacc8c7 (release 4.0) with an empty HOME: ci 44 passed and 0 failed in 33 min 5 s beside the release-4.0 and signoff-4.0 runs
+release-4.0,2026-12-24,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make release in a fresh clone of dacc8c7 with an empty build folder and HOME; stopped by a script at 02:31 when its one-stage part began; two-stage unit: SIGNOFF PASS lane 30 and top 31 at the release bars; every check of ours passed; bdu_lane-8.0ns 30 passed; top grade 8 checks passed (sdc constrained exceptions among them); the GDS bytes of release 3.0 at both levels
+signoff-4.0,2026-12-24,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of dacc8c7; stopped at 02:51 the same way; the same verdicts figures and GDS bytes as release-4.0 with the lane's extra DRC rules (1850 s); hand-off equal byte for byte to release-4.0's (the six top timing views included) but for the SPEF *DATE line and the sign-off reports
+release-4.0-s1,2026-12-24,both_s1,signoff,16817,,0.073,0.000,0.016,0,0,make STAGES=1 signoff-product SIGNOFF_FLAGS=--release in a fresh clone of dacc8c7 with an empty build folder and HOME; SIGNOFF PASS bdu_lane_s1 30 and bdu_top_s1 31 at the release bars; every check of ours passed; figures and GDS bytes equal to record-4.0-s1 (lane 5f574e2d... top eb831226...); grade: bdu_lane_s1-8.0ns OPEN (29 passed; sdc period/func pending) and top grade 7 passed with sdc open; exit 0 in 85 min 43 s
+signoff-4.0-s1,2026-12-24,both_s1,signoff,16817,,0.073,0.000,0.016,0,0,make STAGES=1 signoff-product in a second fresh clone of dacc8c7: SIGNOFF PASS bdu_lane_s1 30 (extra DRC rules included) and bdu_top_s1 31; every check of ours up to the grade passed with the same figures and GDS bytes; still in the grade's lane DRC when the session ended

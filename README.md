@@ -10,92 +10,92 @@ stages. The top (`bdu_top`) steers rays to the lanes by tile pair, merges
 the results back in arrival order and gives an AHB-Lite slave for the tables
 and status.
 
-The same RTL gives two products. The two-stage unit closes at 7.2 ns
-(138.9 MHz), and its layout also serves a 125 MHz grade.
+The same RTL gives two products, each closed at 7.2 ns (138.9 MHz) with a
+125 MHz grade on the same layout. The one-stage unit, built with
+`BDU_CORRECTION_STAGES` defined as 1, has a latency of 23 cycles instead of
+30 and its own smaller outline (doc/plan.rst, "One-stage unit").
 
-| Product | `CORRECTION_STAGES` in `bdu_pkg` | Sign-off names | Outline |
+| Product | `CORRECTION_STAGES` | Sign-off names | Outline |
 |---|---|---|---|
 | Two-stage unit | 2 | `bdu_lane`, `bdu_top` | lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um |
-| One-stage unit | 1 | `bdu_lane_s1`, `bdu_top_s1` | its own, smaller outline |
+| One-stage unit | 1 | `bdu_lane_s1`, `bdu_top_s1` | lane 1,106.40 x 895.86 um, top 2,434.56 x 1,825.74 um |
 
-<img src="doc/top_routed.png" width="320" alt="Routed top with the four lanes around the spine">
+<img src="doc/top_s1_routed.png" width="320" alt="Routed one-stage top with the four lanes around the spine">
 
 ## Current release
 
-Release 3.0 of the two-stage unit is commit bbc27fd. Its release run
-`release-3.0b` (`make release` in a fresh clone) gave `SIGNOFF PASS` at the
-release bars for the lane and the top, and every check of ours passed.
-Setup is timed at the slow corner (1.08 V, 125 C) and hold at the fast
-corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. The release
-history (doc/history.rst) keeps every release in full, with its sources.
+Release 4.0 is commit dacc8c7. Both products were signed off at the release
+bars from fresh clones with empty build folders and HOME: the two-stage unit
+by `make release` (run `release-4.0`, stopped once its two-stage part
+had ended, to save time) and the one-stage unit by the same target's
+one-stage step, `make STAGES=1 signoff-product SIGNOFF_FLAGS=--release` (run
+`release-4.0-s1`). `make signoff`, in the same two parts (`signoff-4.0`,
+`signoff-4.0-s1`; runs/one_stage.rst), gave the same verdicts, figures and
+GDS bytes with the kit's extra DRC rules on both lanes; its one-stage grade
+run had not ended when the session did. The two-stage unit's
+GDS is byte for byte that of release 3.0 at both levels. Setup is timed at
+the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
+-40 C), with extracted parasitics and 5% OCV. The release history
+(doc/history.rst) keeps every earlier release in full.
 
 | Target | Limit | Two-stage unit | One-stage unit |
 |---|---|---|---|
-| Release, run, commit | | 3.0, `release-3.0b`, bbc27fd | not yet released |
-| Main clock `clk`, setup | 7.2 ns, 0.24 ns uncertainty | +0.153 ns lane, +0.610 ns top, +0.153 ns flat | |
-| Main clock, hold | 0.05 ns uncertainty | +0.087 ns lane, +0.073 ns top, +0.059 ns flat | |
-| Sign-off | `SIGNOFF PASS` at the release bars | lane 30, top 31 passed | |
-| Fabric clock `hclk` | 20.0 ns, 0.40 ns uncertainty | met in every mode and corner | |
-| Scan shift mode | 40 ns | setup +3.099 ns, hold +0.059 ns flat | |
-| Port budgets | in 3.2 ns, out 4.0 ns (absolute), AHB-Lite 9.0 ns | met | |
-| Insertion | 5.1 ns | 2.262 ns | |
-| Skew over both levels, without derate | 0.7 ns | 0.590 ns slow, 0.246 ns fast | |
-| Inverse-table bank lead on its capture flops | at least 0.09 ns with derate, at most 0.6 ns without | 0.251 to 0.584 ns slow, 0.096 to 0.220 ns fast | |
-| Top to lane clock pin | 1.8 ns | 0.854 to 0.858 ns | |
-| Static IR drop | 3% (lane 2.0%, top 1.0%) | 0.088% + 0.269% = 0.357% (138.9 MHz currents) | |
-| Unit power, workload, typical corner | recorded at 138.9 MHz | 253.14 mW | |
-| Lane power, the same | recorded | 61.26 mW | |
-| Lane utilization at the start of placement | 62% +- 2, at most 62.5% | 62.0% of 522,816 um2 | |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 at both levels | |
-| Throughput | 2.0 rays per cycle | 2.000 | |
-| Top ports and outline | equal to the 1.1 abstract | 295 pins, 368 pin shapes and the outline equal | |
-| Function | locked testbench at both levels, latency 30 cycles | every bench run passes on RTL and netlists (15 items at the lane, 16 at the top) | |
-| Scan | 18 chains | 9,809 flops, every chain shifts | |
-| Antennas across the lane edge | ratio up to 220 may stand | no marker | |
-| Spare cells within reach | about 150 um | 139.8 um lane (23 groups), 133.8 um top (31 groups) | |
-| Router violations, DRC, LVS | none, at the release bars | 0 at both levels | |
-| 125 MHz grade, setup at 8.0 ns | met | +0.953 ns lane, +1.410 ns top, +0.953 ns flat | |
-| 125 MHz grade, unit power | at most 240 mW | 227.83 mW | |
+| Run, commit | | `release-4.0`, dacc8c7 | `release-4.0-s1`, dacc8c7 |
+| Sign-off at 7.2 ns | `SIGNOFF PASS` at the release bars | lane 30, top 31 passed | lane 30, top 31 passed |
+| `clk` setup, lane / top / flat | 7.2 ns, 0.24 ns uncertainty | +0.153 / +0.610 / +0.153 ns | +0.073 / +1.290 / +0.073 ns |
+| `clk` hold, lane / top / flat | 0.05 ns uncertainty | +0.087 / +0.073 / +0.059 ns | +0.078 / +0.073 / +0.016 ns |
+| Scan shift mode, flat setup / hold | 40 ns | +3.099 / +0.059 ns | +1.493 / +0.016 ns |
+| `hclk`, port budgets | 20.0 ns; in 3.2, out 4.0, AHB-Lite 9.0 ns | met | met |
+| Insertion | 5.1 ns | 2.262 ns | 2.016 ns |
+| Skew over both levels, slow / fast | 0.7 ns (0.6 kept by the plan) | 0.590 / 0.246 ns | 0.469 / 0.192 ns |
+| Bank lead, least with derate / largest without | at least 0.09 / at most 0.6 ns (0.5 kept) | 0.251 / 0.584 ns | 0.194 / 0.313 ns |
+| Top to lane clock pin | 1.8 ns | 0.854 to 0.858 ns | 0.749 to 0.757 ns |
+| Static IR drop, lane + top | 2.0% + 1.0% | 0.088% + 0.269% | 0.122% + 0.203% |
+| Unit power at 138.9 MHz, typical | recorded | 253.14 mW (lane 61.26) | 228.90 mW (lane 55.22) |
+| Lane start utilization | 62% +- 2, at most 62.5% | 62.0% | 62.48% |
+| Die area | within the frozen outline | 4.94 mm2 | 4.445 mm2 (frozen in 4.0) |
+| Top ports | as the 1.1 abstract | equal | names, edges and order equal; own 4.0 abstract |
+| Function | locked testbench, throughput 2.0 | latency 30, 2.000 | latency 23, 2.000 |
+| Scan | 18 chains, every flop | 9,809 flops | 7,494 flops |
+| Spares within 150 um, lane / top | 150 um | 139.8 / 133.8 um | 139.0 / 146.8 um |
+| Antennas across the lane edge | ratio up to 220 | no marker | no marker |
+| 125 MHz grade, setup lane / top / flat | 8.0 ns | +0.953 / +1.410 / +0.953 ns | +0.873 / +2.090 / +0.873 ns |
+| 125 MHz grade, unit power | at most 240 mW | 227.83 mW | 206.10 mW |
+| 125 MHz grade, sign-off | | lane 30 passed | lane 29 passed, `sdc` open (below) |
 
 ## Open
 
-The one-stage unit is being laid out for release 4.0. For the two-stage
-unit, these items are open at 3.0:
-
-- The inverse-table read stays the lane's worst path at 7.2 ns
-  (runs/speed.rst). Skew is 0.590 ns of its 0.7 ns limit and the largest
-  bank lead 0.584 ns of its 0.6 ns bound, so the lane's clock tree has
-  little room left.
-- The lane's 8.0 ns grade run repeats the whole lane sign-off (about
-  10.5 minutes) only for the lane's power. The top's grade run is partial by
-  design (`SIGNOFF PARTIAL bdu_top-8.0ns`), and its `sdc`, `constrained` and
-  `exceptions` checks passed once, by hand, in run `grade-8.0ns-top-sdc`.
-  Sign-off notes that the 7.2 ns flow SDC is not among the grade's modes.
-- The top's timing views list the two setup arcs of `rst_n` in a different
-  order after `make release` and after `make signoff`, so their bytes differ.
-- Neither the layout nor sign-off times `scan_en` to `scan_out`. Run
-  `scan-out-path` measured it once (+29.6 ns setup, +0.54 ns hold or more
-  on each chain's clock), and the flow does not repeat that measurement.
-- The budget writer (`flow/write_budgets.py`) reads the included grade file
-  with code of its own and was run on the 7.2 ns grade only.
-- Metal density was not checked (sign-off prints "density was not checked")
-  and no fill is inserted, so the chip's fill must cover the block
-  (doc/integration.rst, "Fill, density and antennas").
-- The top's IR drop takes its TopMetal2 straps as ideal supplies and does
-  not model the chip's pads or bumps. The analysis can show a step again
-  where abutting cell pin shapes overlap by 10 nm (runs/top_ir_drop.rst).
+- The one-stage unit's locked limits give 7.2 ns as the longest `clk`
+  period, so its 125 MHz grade runs (`bdu_lane_s1-8.0ns`,
+  `bdu_top_s1-8.0ns`) fail sign-off's `period/func` item of the `sdc` check
+  on their own 8.0 ns SDC. Both stand in `signoff/pending`; every other check
+  of those runs passed.
+- The one-stage unit's flat hold slack is +0.016 ns, on `scan_in[16]` into
+  the top's first chain flop, whose input budget has no minimum delay.
+- The one-stage unit refuses table accesses for 24 `clk` cycles after it
+  goes idle (doc/interface.rst, "Responses"); software waits or retries.
+- The two-stage unit's clock margins stay thin (skew 0.590 of 0.7 ns, bank
+  lead 0.584 of 0.6 ns); its layout is kept as released in 3.0.
+- `make grade-8.0ns` repeats the lane's whole sign-off, the kit's extra DRC
+  rules included, only for the lane's power.
+- Neither the layout nor sign-off times `scan_en` to `scan_out`; run
+  `scan-out-path` measured it once on the two-stage unit.
+- `flow/write_budgets.py` reads the included grade file with code of its
+  own.
+- Metal density was not checked and no fill is inserted (doc/integration.rst,
+  "Fill, density and antennas"). The top's IR drop takes its TopMetal2
+  straps as ideal supplies.
 - In test mode `rst_n` must stay low across two `clk` edges
-  (doc/interface.rst, "Test mode"). Shorter pulses leave a result behind.
-- Five control mutants at the top and one in the lane's `busy` logic survive
-  because no legal input reaches them (runs/mutants.rst).
-- The release bars leave the kit's extra DRC rules out of the lane. They
-  passed on the same lane GDS in `signoff-2.0`, not in the release run.
-- Two area candidates (runs/area.rst) were not taken, and the other power
-  candidates (runs/power.rst) were estimated and not taken.
+  (doc/interface.rst, "Test mode").
+- Mutant survivors no legal input reaches: the lane's `busy` logic (95) and
+  five control mutants at the top (runs/mutants.rst). The one-stage top's
+  draw also left survivor 27 (a range-flag term), which the lane unit bench
+  catches on a mutated copy but the locked testbench at the top does not.
+- The release bars leave the kit's extra DRC rules out of the lanes; they
+  ran in `signoff-4.0`.
 - Spare flops have their clock pins tied low, and the clock wire that using
-  one needs has not been tried.
-- The unit's timing views hold no derate and no clock uncertainty. The chip
-  must derate their checks or keep that margin (doc/integration.rst).
+  one needs has not been tried. The timing views hold no derate and no clock
+  uncertainty (doc/integration.rst).
 
 ## Running
 
@@ -118,10 +118,11 @@ simulation and equivalence tools stands in `tools/`, with their versions.
 | `make antenna-top` | the stricter antenna deck on the top's GDS with the lanes whole |
 | `make scan-shift` | shifts a pattern through all 18 scan chains of the routed unit |
 | `make xprop` | four-state simulation with no control output unknown after reset |
+| `make test-lane-unit`, `make test-registers` | the lane alone against the model, and the registers alone with the one-stage unit's refusal hold checked on each side of its bound |
 | `make test-port-check` | the scan bench's assertion that `test_mode` and `scan_en` change only inside `clk` periods of 36 ns or more, passing changes at 40 and 36 ns and failing one at 7.2 ns |
 | `make handoff` | the unit's abstract and timing views with their check against flat timing, budgets, scan description, GDS, LEF, Liberty, netlists, SPEF and SDC, into `build/handoff/` with a manifest naming the commit |
-| `make grade-8.0ns` | the 125 MHz grade of the same layout: the lane's whole sign-off and the top's slack, power, placement, bench and goals at 8.0 ns under the names `bdu_lane-8.0ns` and `bdu_top-8.0ns`, and flat timing of the functional mode; `SIGNOFF_FLAGS=--record` records the grade's figures |
-| `make check-floorplan-lane`, `make check-floorplan-top`, `make check-ports` | the floorplan checks of each level (the lane's start utilization among them) and the top's pins and outline against the 1.1 abstract |
+| `make grade-8.0ns` | the 125 MHz grade of the same layout: the lane's whole sign-off and the top's slack, power, placement, bench, goals, sdc, constrained and exceptions at 8.0 ns under the grade's names (`bdu_lane-8.0ns`, `bdu_top-8.0ns`, and `bdu_lane_s1-8.0ns`, `bdu_top_s1-8.0ns` with `STAGES=1`), and flat timing of the functional mode; `SIGNOFF_FLAGS=--record` records the grade's figures |
+| `make check-floorplan-lane`, `make check-floorplan-top`, `make check-ports` | the floorplan checks of each level (the lane's start utilization among them) and the top's pins and outline against the 1.1 abstract (the one-stage unit: against its own 4.0 abstract, and the names, edges and order of the 1.1 abstract) |
 | `make flat-timing-top`, `make clock-check-top`, `make check-currents` | flat timing over both levels in both modes at both corners, the clock figures over both levels (insertion, skew, bank lead) and the static IR drop and current density |
 | `make path-classes-lane`, `make path-classes-top` | every functional endpoint within 3 ns of failing on a saved stage (`PATH_STAGE`, `TOP_PATH_STAGE`; global route by default), by unit and path class |
 
