@@ -183,6 +183,22 @@ Tried and dropped
 Sign-off
 --------
 
+From the logs of ``release-4.0-s1`` and ``release-4.0``::
+
+   SIGNOFF PASS bdu_lane_s1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bdu_top_s1: 31 passed; not applicable: frozen, rebuilt, faults
+   PORTS PASS
+   SIGNOFF OPEN bdu_lane_s1-8.0ns (not signed off): 29 passed; open: sdc; ...
+   SIGNOFF PARTIAL bdu_top_s1-8.0ns (not signed off): 7 passed; open: sdc; not run: ...
+   SIGNOFF PASS bdu_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bdu_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS bdu_lane-8.0ns: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PARTIAL bdu_top-8.0ns (not signed off): 8 passed; not run: ...
+
+The layout pictures doc/lane_s1_*.png and doc/top_s1_*.png were drawn from
+the build of ``record-4.0-s1``, whose GDS bytes equal those of both
+one-stage release runs at both levels.
+
 From the log of ``record-4.0-s1``::
 
    SIGNOFF PASS bdu_lane_s1: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

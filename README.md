@@ -63,6 +63,19 @@ the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
 | 125 MHz grade, unit power | at most 240 mW | 227.83 mW | 206.10 mW |
 | 125 MHz grade, sign-off | | lane 30 passed | lane 29 passed, `sdc` open (below) |
 
+## Closed in 4.0
+
+- The one-stage unit, on the smallest outline the rules give, signed off at
+  the release bars at 7.2 ns, with its outline frozen and its own port
+  reference.
+- The top's 125 MHz grade run includes sign-off's `sdc`, `constrained` and
+  `exceptions` checks, for both products.
+- The top's timing views are equal byte for byte after `make release` and
+  `make signoff` (the arcs are sorted after the writer).
+- One make macro runs the lane unit bench, the registers bench, the
+  four-state runs and the test port check.
+- The README is short, and doc/history.rst keeps the earlier releases.
+
 ## Open
 
 - The one-stage unit's locked limits give 7.2 ns as the longest `clk`
