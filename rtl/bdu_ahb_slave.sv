@@ -46,7 +46,7 @@ module bdu_ahb_slave (
   logic         transfer;
   logic         word_access;
   logic         register_space;
-  logic [2:0]   register_index;
+  logic [3:0]   register_index;
   logic         register_mapped;
   logic         table_mapped;
   logic         read_only;
@@ -83,12 +83,12 @@ module bdu_ahb_slave (
   // ADDRESS DECODE
   assign transfer        = hsel && hready && htrans[1];
   assign word_access     = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
-  assign register_space  = (haddr[16:5] == '0);
-  assign register_index  = haddr[4:2];
-  assign register_mapped = register_space && (register_index != 3'd3);
+  assign register_space  = (haddr[16:6] == '0);
+  assign register_index  = haddr[5:2];
+  assign register_mapped = register_space && (register_index != 4'd3);
   assign table_mapped    = haddr[16] && (haddr[13:12] != 2'b11);
-  assign read_only       = register_space && (register_index != 3'd1);
-  assign status_read     = register_space && (register_index == 3'd2) && !hwrite;
+  assign read_only       = register_space && (register_index != 4'd1);
+  assign status_read     = register_space && (register_index == 4'd2) && !hwrite;
   assign refused         = !word_access || !(register_mapped || table_mapped) || (hwrite && read_only);
 
   // RESPONSE CHOICES

@@ -16,7 +16,8 @@ module bdu_egress
 
   // STATE
   output logic [3:0]               result_held,     // spine result register occupancy
-  output logic [1:0]               range_flagged
+  output logic [1:0]               range_flagged,
+  output logic [3:0]               tile_range_flagged   // tile 2p+s: pair p, slot s
 );
 
   localparam int WATER_SIGN = THICK_W - 1;
@@ -73,6 +74,12 @@ module bdu_egress
   assign out_data      = out_data_q;
   assign result_held   = valid_q;
   assign range_flagged = {1'b0, out_data_q[RES_RANGE]} + {1'b0, out_data_q[RESULT_W+RES_RANGE]};
+
+  // A result's flag is 0 while out_valid is low, so out_pair alone gives the tile.
+  assign tile_range_flagged[0] = !out_pair_q && out_data_q[RES_RANGE];
+  assign tile_range_flagged[1] = !out_pair_q && out_data_q[RESULT_W+RES_RANGE];
+  assign tile_range_flagged[2] = out_pair_q && out_data_q[RES_RANGE];
+  assign tile_range_flagged[3] = out_pair_q && out_data_q[RESULT_W+RES_RANGE];
 
   // DELIVERY CHECKS
   // Flops start at random in simulation, so the checks wait until a reset has reached them.

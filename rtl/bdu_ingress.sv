@@ -18,7 +18,8 @@ module bdu_ingress
   // COUNTS
   output logic                  accepted,
   output logic                  discarded,
-  output logic [1:0]            input_flagged
+  output logic [1:0]            input_flagged,
+  output logic [3:0]            tile_input_flagged  // tile 2p+s: pair p, slot s
 );
 
   logic                 repeated;
@@ -58,6 +59,11 @@ module bdu_ingress
   assign accepted      = |pair_valid_q;
   assign discarded     = discard_q;
   assign input_flagged = {1'b0, accepted && slot0_flag} + {1'b0, accepted && slot1_flag};
+
+  assign tile_input_flagged[0] = pair_valid_q[0] && slot0_flag;
+  assign tile_input_flagged[1] = pair_valid_q[0] && slot1_flag;
+  assign tile_input_flagged[2] = pair_valid_q[1] && slot0_flag;
+  assign tile_input_flagged[3] = pair_valid_q[1] && slot1_flag;
 
   // LANE SPACING
   // Flops start at random in simulation, so the checks wait until a reset has reached them.

@@ -22,6 +22,8 @@ module bdu_registers
   input  logic              discarded,
   input  logic [1:0]        input_flagged,
   input  logic [1:0]        range_flagged,
+  input  logic [3:0]        tile_input_flagged,
+  input  logic [3:0]        tile_range_flagged,
 
   // TABLE PORTS
   output logic [3:0]        table_request,
@@ -32,7 +34,7 @@ module bdu_registers
   input  logic [3:0][31:0]  table_rdata
 );
 
-  localparam logic [31:0] UNIT_ID = 32'h4244_5502;
+  localparam logic [31:0] UNIT_ID = 32'h4244_5503;
 
   typedef enum logic [1:0] {
     MAIN_IDLE,
@@ -51,7 +53,7 @@ module bdu_registers
   logic [31:0]       wdata_q;
   logic              is_table;
   logic [1:0]        lane;
-  logic [2:0]        register_index;
+  logic [3:0]        register_index;
   logic              refused;
   logic              table_start;
   logic              table_finish;
@@ -66,6 +68,8 @@ module bdu_registers
   logic [31:0]       discarded_count;
   logic [31:0]       input_flagged_count;
   logic [31:0]       range_flagged_count;
+  logic [3:0][31:0]  tile_input_count;
+  logic [3:0][31:0]  tile_range_count;
 
   // REQUEST SYNCHRONIZER
   // The synchronizer resets to 1, so after a main reset the request counts as low only once a real sample has passed both stages.
@@ -102,32 +106,28 @@ module bdu_registers
   // DECODE
   assign is_table       = addr_q[14];
   assign lane           = addr_q[13:12];
-  assign register_index = addr_q[2:0];
+  assign register_index = addr_q[3:0];
 
   // REFUSAL HOLD
   // An access can spend up to about 170 ns in the bridge (24 clk cycles at 7.2 ns
-  // with hclk at 20 ns), and the one-stage unit drains in 23 cycles. Its tables
+  // with hclk at 20 ns), and the one-stage unit drains in 23 cycles. The tables
   // stay refused for 24 cycles after the unit goes idle, so that an access taken
   // while a ray was in the unit still gets ERROR.
-  localparam int REFUSAL_HOLD = CORRECTION_STAGES == 1 ? 24 : 0;
+  localparam logic [4:0] REFUSAL_HOLD = 5'd24;
 
-  if (REFUSAL_HOLD > 0) begin : g_refusal_hold
-    logic [4:0] hold_count;
+  logic [4:0] hold_count;
 
-    always_ff @(posedge clk or negedge rst_late_n) begin
-      if (!rst_late_n) begin
-        hold_count <= '0;
-      end else if (run_q || !idle_q) begin
-        hold_count <= 5'(REFUSAL_HOLD);
-      end else if (hold_count != '0) begin
-        hold_count <= hold_count - 5'd1;
-      end
+  always_ff @(posedge clk or negedge rst_late_n) begin
+    if (!rst_late_n) begin
+      hold_count <= '0;
+    end else if (run_q || !idle_q) begin
+      hold_count <= REFUSAL_HOLD;
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 5'd1;
     end
-
-    assign refused = run_q || !idle_q || (hold_count != '0);
-  end else begin : g_no_refusal_hold
-    assign refused = run_q || !idle_q;
   end
+
+  assign refused        = run_q || !idle_q || (hold_count != '0);
   assign table_start    = (state == MAIN_EXECUTE) && is_table && !refused;
   assign table_finish   = (state == MAIN_TABLE) && table_done[lane];
 
@@ -169,13 +169,21 @@ module bdu_registers
   // RESPONSE
   always_comb begin
     case (register_index)
-      3'd0:    register_rdata = UNIT_ID;
-      3'd1:    register_rdata = {31'd0, run_q};
-      3'd2:    register_rdata = {31'd0, idle_q};
-      3'd4:    register_rdata = accepted_count;
-      3'd5:    register_rdata = discarded_count;
-      3'd6:    register_rdata = input_flagged_count;
-      3'd7:    register_rdata = range_flagged_count;
+      4'd0:    register_rdata = UNIT_ID;
+      4'd1:    register_rdata = {31'd0, run_q};
+      4'd2:    register_rdata = {31'd0, idle_q};
+      4'd4:    register_rdata = accepted_count;
+      4'd5:    register_rdata = discarded_count;
+      4'd6:    register_rdata = input_flagged_count;
+      4'd7:    register_rdata = range_flagged_count;
+      4'd8:    register_rdata = tile_input_count[0];
+      4'd9:    register_rdata = tile_input_count[1];
+      4'd10:   register_rdata = tile_input_count[2];
+      4'd11:   register_rdata = tile_input_count[3];
+      4'd12:   register_rdata = tile_range_count[0];
+      4'd13:   register_rdata = tile_range_count[1];
+      4'd14:   register_rdata = tile_range_count[2];
+      4'd15:   register_rdata = tile_range_count[3];
       default: register_rdata = '0;
     endcase
   end
@@ -201,7 +209,7 @@ module bdu_registers
       run_q  <= 1'b0;
       idle_q <= 1'b0;
     end else begin
-      if ((state == MAIN_EXECUTE) && !is_table && write_q && (register_index == 3'd1)) begin
+      if ((state == MAIN_EXECUTE) && !is_table && write_q && (register_index == 4'd1)) begin
         run_q <= wdata_q[0];
       end
       idle_q <= !busy;
@@ -246,6 +254,23 @@ module bdu_registers
       end
       if (|range_flagged) begin
         range_flagged_count <= range_flagged_count + {30'd0, range_flagged};
+      end
+    end
+  end
+
+  // TILE COUNTERS
+  always_ff @(posedge clk or negedge rst_late_n) begin
+    if (!rst_late_n) begin
+      tile_input_count <= '0;
+      tile_range_count <= '0;
+    end else begin
+      for (int tile = 0; tile < 4; tile++) begin
+        if (tile_input_flagged[tile]) begin
+          tile_input_count[tile] <= tile_input_count[tile] + 32'd1;
+        end
+        if (tile_range_flagged[tile]) begin
+          tile_range_count[tile] <= tile_range_count[tile] + 32'd1;
+        end
       end
     end
   end

@@ -52,6 +52,8 @@ module bdu_top
   logic                     discarded;
   logic [1:0]               input_flagged;
   logic [1:0]               range_flagged;
+  logic [3:0]               tile_input_flagged;
+  logic [3:0]               tile_range_flagged;
   logic [3:0]               table_request;
   logic                     table_write;
   logic [TBL_AW-1:0]        table_addr;
@@ -98,7 +100,8 @@ module bdu_top
     .slot_data     (slot_data),
     .accepted      (accepted),
     .discarded     (discarded),
-    .input_flagged (input_flagged)
+    .input_flagged (input_flagged),
+    .tile_input_flagged (tile_input_flagged)
   );
 
   // LANES
@@ -192,7 +195,8 @@ module bdu_top
     .out_pair      (out_pair),
     .out_data      (out_data),
     .result_held   (result_held),
-    .range_flagged (range_flagged)
+    .range_flagged (range_flagged),
+    .tile_range_flagged (tile_range_flagged)
   );
 
   // OCCUPANCY
@@ -216,6 +220,8 @@ module bdu_top
     .discarded      (discarded),
     .input_flagged  (input_flagged),
     .range_flagged  (range_flagged),
+    .tile_input_flagged (tile_input_flagged),
+    .tile_range_flagged (tile_range_flagged),
     .table_request  (table_request),
     .table_write    (table_write),
     .table_addr     (table_addr),
