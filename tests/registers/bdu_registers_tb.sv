@@ -4,15 +4,24 @@ module bdu_registers_tb;
   import bdu_pkg::*;
 
   // Cycles after the unit goes idle in which its tables are still refused.
-  localparam int EXPECTED_HOLD = CORRECTION_STAGES == 1 ? 24 : 0;
+  localparam int EXPECTED_HOLD = 24;
 
   localparam logic [14:0] ADDR_ID     = 15'h0000;
   localparam logic [14:0] ADDR_CTRL   = 15'h0001;
   localparam logic [14:0] ADDR_STATUS = 15'h0002;
-  localparam logic [31:0] ID_VALUE    = 32'h4244_5502;
+  localparam logic [31:0] ID_VALUE    = 32'h4244_5503;
   localparam longint      CYCLE_LIMIT = 20000;
   localparam int          WAIT_LIMIT  = 200;      // cycles before an access counts as hung
   localparam int          AT_ONCE     = -100;     // k of an access that starts without waiting
+
+  // Counters by bridge_addr
+  localparam int ACCEPTED      = 4;
+  localparam int DISCARDED     = 5;
+  localparam int INPUT_FLAGGED = 6;
+  localparam int RANGE_FLAGGED = 7;
+  localparam int TILE_INPUT    = 8;     // INPUT_FLAGGED_T at TILE_INPUT + T
+  localparam int TILE_RANGE    = 12;    // RANGE_FLAGGED_T at TILE_RANGE + T
+  localparam int HISTORY       = 64;    // cycles of bench counts kept for the reads
 
   // CLOCK AND RESETS
   // Stimulus changes at the falling edge and every check samples at the rising edge.
@@ -46,6 +55,12 @@ module bdu_registers_tb;
   logic [31:0]             table_wdata;
   logic [3:0]              table_done = '0;
   logic [3:0][31:0]        table_rdata = '0;
+  logic                    accepted = 1'b0;
+  logic                    discarded = 1'b0;
+  logic [1:0]              input_flagged = '0;
+  logic [1:0]              range_flagged = '0;
+  logic [3:0]              tile_input_flagged = '0;
+  logic [3:0]              tile_range_flagged = '0;
 
   bdu_registers dut (
     .clk            (clk),
@@ -60,10 +75,12 @@ module bdu_registers_tb;
     .response_error (response_error),
     .run            (run),
     .busy           (busy),
-    .accepted       (1'b0),
-    .discarded      (1'b0),
-    .input_flagged  (2'b00),
-    .range_flagged  (2'b00),
+    .accepted       (accepted),
+    .discarded      (discarded),
+    .input_flagged  (input_flagged),
+    .range_flagged  (range_flagged),
+    .tile_input_flagged (tile_input_flagged),
+    .tile_range_flagged (tile_range_flagged),
     .table_request  (table_request),
     .table_write    (table_write),
     .table_addr     (table_addr),
@@ -82,6 +99,28 @@ module bdu_registers_tb;
       $display("FAIL in cycle %0d: %s", cycle, message);
     end
   endfunction
+
+  // BENCH COUNTS
+  // Updated with nonblocking assignments, so the monitor records the value each cycle held.
+  logic [31:0] bench_count [ACCEPTED:TILE_RANGE+3];
+  logic [31:0] count_history [HISTORY][ACCEPTED:TILE_RANGE+3];
+
+  always @(posedge clk or negedge rst_late_n) begin
+    if (!rst_late_n) begin
+      foreach (bench_count[index]) begin
+        bench_count[index] <= '0;
+      end
+    end else begin
+      bench_count[ACCEPTED]      <= bench_count[ACCEPTED] + 32'(accepted);
+      bench_count[DISCARDED]     <= bench_count[DISCARDED] + 32'(discarded);
+      bench_count[INPUT_FLAGGED] <= bench_count[INPUT_FLAGGED] + 32'(input_flagged);
+      bench_count[RANGE_FLAGGED] <= bench_count[RANGE_FLAGGED] + 32'(range_flagged);
+      for (int tile = 0; tile < 4; tile++) begin
+        bench_count[TILE_INPUT + tile] <= bench_count[TILE_INPUT + tile] + 32'(tile_input_flagged[tile]);
+        bench_count[TILE_RANGE + tile] <= bench_count[TILE_RANGE + tile] + 32'(tile_range_flagged[tile]);
+      end
+    end
+  end
 
   // MONITOR
   int                request_count = 0;
@@ -110,6 +149,10 @@ module bdu_registers_tb;
       run_fall_cycle = cycle;
     end
     run_before = run;
+
+    foreach (bench_count[index]) begin
+      count_history[cycle % HISTORY][index] = bench_count[index];
+    end
 
     cycle++;
     if (cycle == CYCLE_LIMIT) begin
@@ -165,6 +208,59 @@ module bdu_registers_tb;
         end
       end
     end
+  end
+
+  // COUNT EVENTS
+  // A cycle carries one accepted pair or one discarded beat or neither, and one result
+  // pair or none. Tile 2p+s is slot s of pair p, and the unit-wide flag counts are the
+  // popcounts of the tile bits, as the ingress and egress give them.
+  typedef struct packed {
+    logic       accepted;
+    logic       discarded;
+    logic [3:0] tile_input;
+    logic [3:0] tile_range;
+  } count_event_t;
+
+  logic         traffic = 1'b0;             // random events every cycle
+  count_event_t planned [longint];          // events placed on a given cycle
+
+  function automatic count_event_t random_event();
+    count_event_t step;
+    int           pair;
+
+    step = '0;
+    case ($urandom_range(0, 3))
+      0, 1: begin
+        pair            = $urandom_range(0, 1);
+        step.accepted   = 1'b1;
+        step.tile_input = 4'($urandom_range(0, 3)) << (2 * pair);
+      end
+      2: begin
+        step.discarded = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    if ($urandom_range(0, 2) != 0) begin
+      step.tile_range = 4'($urandom_range(0, 3)) << (2 * $urandom_range(0, 1));
+    end
+    return step;
+  endfunction
+
+  always @(negedge clk) begin
+    count_event_t step;
+
+    step = traffic ? random_event() : '0;
+    if (planned.exists(cycle)) begin
+      step = planned[cycle];
+      planned.delete(cycle);
+    end
+    accepted           = step.accepted;
+    discarded          = step.discarded;
+    tile_input_flagged = step.tile_input;
+    tile_range_flagged = step.tile_range;
+    input_flagged      = 2'($countones(step.tile_input));
+    range_flagged      = 2'($countones(step.tile_range));
   end
 
   // BRIDGE ACCESS
@@ -354,6 +450,127 @@ module bdu_registers_tb;
     idle_start   = busy_release + 1;
   endtask
 
+  // COUNTER READ
+  function automatic string counter_name(input int index);
+    case (index)
+      ACCEPTED:      return "ACCEPTED";
+      DISCARDED:     return "DISCARDED";
+      INPUT_FLAGGED: return "INPUT_FLAGGED";
+      RANGE_FLAGGED: return "RANGE_FLAGGED";
+      default: begin
+      end
+    endcase
+    if (index < TILE_RANGE) begin
+      return $sformatf("INPUT_FLAGGED_%0d", index - TILE_INPUT);
+    end
+    return $sformatf("RANGE_FLAGGED_%0d", index - TILE_RANGE);
+  endfunction
+
+  // A read returns the count that its execute cycle held.
+  task automatic counter_at(input string label, input int index, input longint execute_cycle,
+                            output logic [31:0] data, output longint executed);
+    int          requests_before;
+    logic        error;
+    logic [31:0] expected_data;
+
+    requests_before = request_count;
+    bridge_access(15'(index), 1'b0, '0, execute_cycle, executed, error, data);
+    if (execute_cycle >= 0 && executed != execute_cycle) begin
+      fail($sformatf("%s: %s read executed in cycle %0d, meant %0d", label, counter_name(index),
+                     executed, execute_cycle));
+    end
+    if (error !== 1'b0) begin
+      fail($sformatf("%s: %s read refused", label, counter_name(index)));
+    end
+    if (executed >= 0) begin
+      expected_data = count_history[executed % HISTORY][index];
+      if (data !== expected_data) begin
+        fail($sformatf("%s: %s read %08h, bench count %08h in its execute cycle", label, counter_name(index),
+                       data, expected_data));
+      end
+    end
+    if (request_count != requests_before) begin
+      fail($sformatf("%s: table_request on a %s read", label, counter_name(index)));
+    end
+  endtask
+
+  logic [31:0] counter_read [ACCEPTED:TILE_RANGE+3];
+
+  task automatic read_counters(input string label);
+    longint executed;
+
+    foreach (counter_read[index]) begin
+      counter_at(label, index, -1, counter_read[index], executed);
+    end
+  endtask
+
+  task automatic check_sums(input string label);
+    logic [31:0] input_sum;
+    logic [31:0] range_sum;
+
+    input_sum = '0;
+    range_sum = '0;
+    for (int tile = 0; tile < 4; tile++) begin
+      input_sum += counter_read[TILE_INPUT + tile];
+      range_sum += counter_read[TILE_RANGE + tile];
+    end
+    if (input_sum !== counter_read[INPUT_FLAGGED]) begin
+      fail($sformatf("%s: INPUT_FLAGGED_0 to 3 sum to %08h, INPUT_FLAGGED reads %08h", label, input_sum,
+                     counter_read[INPUT_FLAGGED]));
+    end
+    if (range_sum !== counter_read[RANGE_FLAGGED]) begin
+      fail($sformatf("%s: RANGE_FLAGGED_0 to 3 sum to %08h, RANGE_FLAGGED reads %08h", label, range_sum,
+                     counter_read[RANGE_FLAGGED]));
+    end
+    $display("INFO %s: INPUT_FLAGGED %08h, RANGE_FLAGGED %08h", label, counter_read[INPUT_FLAGGED],
+             counter_read[RANGE_FLAGGED]);
+  endtask
+
+  // One event that the counter at index counts once.
+  function automatic count_event_t single_event(input int index);
+    count_event_t step;
+
+    step = '0;
+    case (index)
+      ACCEPTED:      step.accepted = 1'b1;
+      DISCARDED:     step.discarded = 1'b1;
+      INPUT_FLAGGED: {step.accepted, step.tile_input} = {1'b1, 4'b0100};
+      RANGE_FLAGGED: step.tile_range = 4'b0010;
+      default: begin
+        if (index < TILE_RANGE) begin
+          {step.accepted, step.tile_input} = {1'b1, 4'b0001 << (index - TILE_INPUT)};
+        end else begin
+          step.tile_range = 4'b0001 << (index - TILE_RANGE);
+        end
+      end
+    endcase
+    return step;
+  endfunction
+
+  // DEPOSIT NEAR THE WRAP
+  // Deposit by force and release of the counter variables, which keep the value until their next count.
+  // The force lasts 1 ns inside the low phase of clk, so it must start at a falling edge of a cycle
+  // without events. The unit-wide flag counts take four times the tile value, so the sum rule holds.
+  task automatic deposit_counters();
+    force dut.accepted_count      = 32'hFFFF_FFFE;
+    force dut.discarded_count     = 32'hFFFF_FFFE;
+    force dut.input_flagged_count = 32'hFFFF_FFF8;
+    force dut.range_flagged_count = 32'hFFFF_FFF8;
+    force dut.tile_input_count    = {4{32'hFFFF_FFFE}};
+    force dut.tile_range_count    = {4{32'hFFFF_FFFE}};
+    #1;
+    release dut.accepted_count;
+    release dut.discarded_count;
+    release dut.input_flagged_count;
+    release dut.range_flagged_count;
+    release dut.tile_input_count;
+    release dut.tile_range_count;
+
+    foreach (bench_count[index]) begin
+      bench_count[index] = index inside {INPUT_FLAGGED, RANGE_FLAGGED} ? 32'hFFFF_FFF8 : 32'hFFFF_FFFE;
+    end
+  endtask
+
   // TESTS
   localparam int SWEEP [12] = '{-3, -1, 0, 1, 8, 16, EXPECTED_HOLD - 2, EXPECTED_HOLD - 1, EXPECTED_HOLD,
                                 EXPECTED_HOLD + 1, 31, 40};
@@ -418,6 +635,117 @@ module bdu_registers_tb;
                  AFTER_RUN[index] < EXPECTED_HOLD);
       end
     end
+
+    // COUNTERS UNDER TRAFFIC
+    begin
+      logic [31:0] data;
+      longint      executed;
+      int          reads;
+      int          on_increment;
+
+      reads        = 0;
+      on_increment = 0;
+      traffic      = 1'b1;
+      repeat (4) begin
+        foreach (bench_count[index]) begin
+          repeat ($urandom_range(0, 5)) @(negedge clk);
+          counter_at("traffic", index, -1, data, executed);
+          reads++;
+          if (count_history[(executed + 1) % HISTORY][index] != count_history[executed % HISTORY][index]) begin
+            on_increment++;
+          end
+        end
+      end
+      $display("INFO traffic: %0d counter reads, %0d of them on an increment", reads, on_increment);
+    end
+
+    // READ ON AN INCREMENT
+    // Each counter counts one event at the edge that captures a read of it.
+    traffic = 1'b0;
+    repeat (2) @(negedge clk);
+    foreach (bench_count[index]) begin
+      logic [31:0] previous;
+      logic [31:0] data;
+      longint      execute_cycle;
+      longint      executed;
+
+      counter_at("before the event", index, -1, previous, executed);
+      execute_cycle          = cycle + 5;
+      planned[execute_cycle] = single_event(index);
+      counter_at("read on the event", index, execute_cycle, data, executed);
+      if (data !== previous) begin
+        fail($sformatf("%s read on its own increment returns %08h, expected %08h", counter_name(index), data,
+                       previous));
+      end
+      counter_at("after the event", index, -1, data, executed);
+      if (data !== previous + 32'd1) begin
+        fail($sformatf("%s reads %08h after one event, expected %08h", counter_name(index), data,
+                       previous + 32'd1));
+      end
+    end
+    $display("INFO read on an increment: done for the %0d counters", $size(bench_count));
+
+    // SUM RULE
+    traffic = 1'b1;
+    repeat (50) @(negedge clk);
+    traffic = 1'b0;
+    repeat (2) @(negedge clk);
+    read_counters("sum rule");
+    check_sums("sum rule");
+
+    // MAIN RESET IN MID-COUNT
+    traffic = 1'b1;
+    repeat (30) @(negedge clk);
+    foreach (bench_count[index]) begin
+      if (bench_count[index] == '0) begin
+        fail($sformatf("bench count of %s is still zero before the main reset", counter_name(index)));
+      end
+    end
+    reset_request = 1'b1;
+    repeat (6) @(negedge clk);
+    traffic       = 1'b0;
+    reset_request = 1'b0;
+    repeat (10) @(negedge clk);
+    read_counters("after the main reset");
+    foreach (counter_read[index]) begin
+      if (counter_read[index] !== '0) begin
+        fail($sformatf("%s reads %08h after the main reset", counter_name(index), counter_read[index]));
+      end
+    end
+    traffic = 1'b1;
+    repeat (20) @(negedge clk);
+    read_counters("counting again");
+    $display("INFO main reset: counters read zero, then INPUT_FLAGGED_0 %08h, RANGE_FLAGGED_0 %08h",
+             counter_read[TILE_INPUT], counter_read[TILE_RANGE]);
+
+    // WRAP AT 2^32
+    // From 2^32 - 2, each tile counter and DISCARDED count three events and ACCEPTED six. The
+    // unit-wide flag counts go from 2^32 - 8 up by twelve.
+    traffic = 1'b0;
+    repeat (2) @(negedge clk);
+    deposit_counters();
+    read_counters("deposit");
+    check_sums("deposit");
+    repeat (3) begin
+      planned[cycle + 2] = '{accepted: 1'b1, discarded: 1'b0, tile_input: 4'b0011, tile_range: 4'b0011};
+      planned[cycle + 3] = '{accepted: 1'b1, discarded: 1'b0, tile_input: 4'b1100, tile_range: 4'b1100};
+      planned[cycle + 4] = '{accepted: 1'b0, discarded: 1'b1, tile_input: 4'b0000, tile_range: 4'b0000};
+      repeat (6) @(negedge clk);
+      read_counters("wrap");
+    end
+    foreach (counter_read[index]) begin
+      logic [31:0] expected_data;
+
+      case (index)
+        ACCEPTED, INPUT_FLAGGED, RANGE_FLAGGED: expected_data = 32'd4;
+        default:                                expected_data = 32'd1;
+      endcase
+      if (counter_read[index] !== expected_data) begin
+        fail($sformatf("%s reads %08h after the wrap, expected %08h", counter_name(index), counter_read[index],
+                       expected_data));
+      end
+    end
+    check_sums("after the wrap");
 
     // VERDICT
     repeat (10) @(negedge clk);
