@@ -35,8 +35,8 @@ test-lane-unit:
 	$(call run_bench,lane unit bench,-f tests/lane/files.f $(SIM_DEFINES),bdu_lane_unit_tb,$(LANE_UNIT_DIR),300,BENCH PASS,INFO|FAIL|BENCH)
 
 # REGISTERS BENCH
-# The main-domain registers alone, with the one-stage unit's refusal hold
-# checked cycle by cycle on each side of its bound.
+# The main-domain registers alone: the refusal hold checked cycle by cycle on
+# each side of its bound, and the counters with their wrap.
 REGISTERS_DIR ?= $(BUILD)/registers
 
 test-registers:
