@@ -15,11 +15,18 @@ proc set_flow_exceptions {} {
   set_multicycle_path 4 -hold -from [get_ports {test_mode scan_en}]
 
   # The test ports are also timed against hclk, and the crossing bound from
-  # hclk to clk would cut their five periods to one there. The one-stage unit,
-  # whose lanes take scan_en 0.45 ns later, keeps the five periods on that
-  # side too. The two-stage unit's layout of release 3.0 was made without this
-  # line, and meets the single period.
-  if {[info exists ::env(STAGES)] && $::env(STAGES) == 1} {
-    set_max_delay 36.0 -from [get_ports {test_mode scan_en}] -to [get_clocks clk]
-  }
+  # hclk to clk would cut their five periods to one there, so the five
+  # periods are kept on that side too.
+  set_max_delay 36.0 -from [get_ports {test_mode scan_en}] -to [get_clocks clk]
+
+  # Flat timing counts the port budgets from the mean clock arrival over every
+  # register of the unit, the lanes' included, while the layout sees the lanes
+  # as blocks and takes the mean over the top's own registers. The two means
+  # differ by some tens of ps at the fast corner, and in release 4.0 this left
+  # the one-stage unit's flat hold at +0.016 ns on scan_in[16]. The layout
+  # therefore repairs hold at the clk inputs against a minimum delay 0.1 ns
+  # lower than the budget's.
+  set clk_inputs [get_ports {in_valid in_pair in_data[*] scan_in[*]}]
+  set clk_inputs [delete_from_list $clk_inputs [get_ports {scan_in[17]}]]
+  set_input_delay {*}[at_mean_arrival clk] -min -0.1 $clk_inputs
 }

@@ -50,6 +50,15 @@ global_connect
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell sg13g2_buf_8
 
+# Repair may take a buffer out where it gains slack, and once took rst_n's,
+# so the wire between each port and its buffer is kept as it is.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+    $net setDoNotTouch 1
+  }
+}
+
 # The buffers of ingress and egress ports stand in the spine at the end of
 # their channel, so that each long run is one wire from the pin.
 set dbu [$block getDbUnitsPerMicron]
