@@ -77,13 +77,20 @@ $(TOP_PNR_DIR)/final.gds: $(TOP_PNR_DIR)/final.def flow/top/gds.py $(LANE_GDS) $
 	  klayout -zz -r flow/top/gds.py > $(TOP_PNR_DIR)/gds.log 2>&1 || (tail -20 $(TOP_PNR_DIR)/gds.log; exit 1)
 
 # PICTURES
+# A picture that fails leaves no file behind, so a stale one is never kept.
 doc/top$(PRODUCT_SUFFIX)_placed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/4_place.odb
+	rm -f $@
 	PICTURE_DEF=$(TOP_PNR_DIR)/4_place.def PICTURE_FILE=$@ LANE_LEF=$(LANE_LEF) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture.log 2>&1
+	  $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_PNR_DIR)/picture.log; exit 1)
+	test -s $@ || (echo "picture: $@ not written"; exit 1)
 
 doc/top$(PRODUCT_SUFFIX)_routed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/final.def
+	rm -f $@
 	PICTURE_DEF=$(TOP_PNR_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIRES=1 LANE_LEF=$(LANE_LEF) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture_routed.log 2>&1
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture_routed.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_PNR_DIR)/picture_routed.log; exit 1)
+	test -s $@ || (echo "picture: $@ not written"; exit 1)
 
 # CHECKS
 check-floorplan-top: $(TOP_PNR_DIR)/4_place.odb
