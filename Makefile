@@ -144,20 +144,39 @@ check-spares-top: $(TOP_DIR)/pnr/final.def
 # CONTINUOUS INTEGRATION
 # Each step is its own make call, so that the top is synthesized after the lane's views
 # exist, and every step runs even when an earlier one fails. The product steps run
-# for both products, the two-stage unit first.
+# for both products, one sequence for each.
 CI_COMMON_STEPS = test-model test-port-check
 CI_PRODUCT_STEPS = test-lane test-top test-lane-unit test-registers xprop \
   place-lane check-floorplan-lane early-lane-layout final-lane abstract-lane check-route-lane check-spares-lane \
   equiv-lane-layout synth-top place-top check-floorplan-top early-top-layout final-top check-route-top \
   check-spares-top equiv-top-layout
 
+# The two products run side by side, each with its own build folder and log,
+# and the logs are shown once both have ended.
+PRODUCT_LOGS = build/logs
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_COMMON_STEPS) $(foreach product,$(PRODUCTS),$(addprefix $(product):,$(CI_PRODUCT_STEPS))); do \
-	  case $$step in *:*) stages=$${step%%:*}; target=$${step#*:};; *) stages=2; target=$$step;; esac; \
-	  echo "=== $$target (STAGES=$$stages)"; \
-	  if $(MAKE) --no-print-directory STAGES=$$stages $$target; then passed=$$((passed + 1)); \
-	  else echo "ci: $$target (STAGES=$$stages) failed"; failed=$$((failed + 1)); fi; \
+	@mkdir -p $(PRODUCT_LOGS); \
+	run_steps() { \
+	  passed=0; failed=0; \
+	  for target in $$2; do \
+	    echo "=== $$target (STAGES=$$1)"; \
+	    if $(MAKE) --no-print-directory STAGES=$$1 $$target; then passed=$$((passed + 1)); \
+	    else echo "ci: $$target (STAGES=$$1) failed"; failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "ci steps: $$passed passed, $$failed failed"; \
+	}; \
+	run_steps 2 "$(CI_COMMON_STEPS)" > $(PRODUCT_LOGS)/ci-common.log 2>&1; \
+	pids=; for product in $(PRODUCTS); do \
+	  run_steps $$product "$(CI_PRODUCT_STEPS)" > $(PRODUCT_LOGS)/ci-$$product.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	passed=0; failed=0; \
+	for log in common $(PRODUCTS); do \
+	  cat $(PRODUCT_LOGS)/ci-$$log.log; \
+	  counts=$$(sed -n 's/^ci steps: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(PRODUCT_LOGS)/ci-$$log.log); \
+	  if [ -z "$$counts" ]; then echo "ci: no step count in $$log"; failed=$$((failed + 1)); continue; fi; \
+	  set -- $$counts; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -165,8 +184,9 @@ ci:
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off of each, and the project's own checks.
 # The lane signs off first, because the top's check of its levels reads the lane's run.
-# make signoff runs both products one after the other; signoff-product runs the one
-# that STAGES names.
+# make signoff runs both products side by side, each in its own build folder
+# with four threads a tool, and writes each product's log to build/logs;
+# signoff-product runs the one that STAGES names.
 SIGNOFF_CHECKS = check-floorplan-lane check-floorplan-top check-spares-lane check-spares-top scan-shift xprop xprop-gates \
   flat-timing-top clock-check-top check-currents antenna-top handoff check-ports grade-8.0ns
 
@@ -177,10 +197,14 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 
 signoff:
-	@status=0; for product in $(PRODUCTS); do \
-	  echo "=== product STAGES=$$product"; \
-	  $(MAKE) --no-print-directory STAGES=$$product signoff-product || status=1; \
-	done; exit $$status
+	@mkdir -p $(PRODUCT_LOGS); \
+	pids=; for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory STAGES=$$product signoff-product > $(PRODUCT_LOGS)/signoff-$$product.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for product in $(PRODUCTS); do echo "=== product STAGES=$$product"; cat $(PRODUCT_LOGS)/signoff-$$product.log; done; \
+	exit $$status
 
 signoff-product:
 	@status=0; \

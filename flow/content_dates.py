@@ -65,7 +65,7 @@ def main():
             changed += 1
 
     os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
-    temporary = args.record + ".tmp"
+    temporary = f"{args.record}.{os.getpid()}.tmp"
     with open(temporary, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
     os.replace(temporary, args.record)
