@@ -204,10 +204,12 @@ module bdu_registers
   assign response_error = response_error_q;
 
   // CONTROL AND STATUS
+  // The unit is empty when the reset ends, so idle starts high and the
+  // refusal hold does not run after a main reset.
   always_ff @(posedge clk or negedge rst_late_n) begin
     if (!rst_late_n) begin
       run_q  <= 1'b0;
-      idle_q <= 1'b0;
+      idle_q <= 1'b1;
     end else begin
       if ((state == MAIN_EXECUTE) && !is_table && write_q && (register_index == 4'd1)) begin
         run_q <= wdata_q[0];

@@ -583,8 +583,12 @@ module bdu_registers_tb;
              CORRECTION_STAGES, EXPECTED_HOLD);
 
     // RESET
+    // A table access soon after the main reset ends is performed, because
+    // the unit is empty and the refusal hold does not run.
     repeat (4) @(negedge clk);
     reset_request = 1'b0;
+    while (rst_late_n !== 1'b1) @(negedge clk);
+    table_at("first access after the main reset", 4, cycle, 0, 1'b0, 1'b0);
     repeat (EXPECTED_HOLD + 20) @(negedge clk);
     if (acknowledge !== 1'b0 || run !== 1'b0 || table_request !== 4'b0000) begin
       fail("acknowledge, run or table_request high after reset");
