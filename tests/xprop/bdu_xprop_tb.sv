@@ -8,7 +8,7 @@ module bdu_xprop_tb;
   localparam logic [16:0] ADDR_ACCEPTED      = 17'h00010;
   localparam logic [16:0] ADDR_DISCARDED     = 17'h00014;
   localparam logic [16:0] ADDR_INPUT_FLAGGED = 17'h00018;
-  localparam logic [31:0] ID_VALUE           = 32'h42445502;
+  localparam logic [31:0] ID_VALUE           = 32'h42445503;
   localparam logic [31:0] STATUS_IDLE        = 32'h00000001;
 
   localparam realtime CLK_PERIOD   = 8.0;
@@ -290,6 +290,7 @@ module bdu_xprop_tb;
   int   sent_accepted  = 0;
   int   sent_discarded = 0;
   int   sent_flagged   = 0;
+  int   tile_flagged [4] = '{0, 0, 0, 0};
   bit   last_accepted  = 0;
   logic last_pair      = 1'b1;
 
@@ -325,6 +326,8 @@ module bdu_xprop_tb;
       if (accept) begin
         sent_accepted++;
         sent_flagged += int'(beat[42] || beat[43]) + int'(beat[86] || beat[87]);
+        tile_flagged[2 * pair] += int'(beat[42] || beat[43]);
+        tile_flagged[2 * pair + 1] += int'(beat[86] || beat[87]);
       end else begin
         sent_discarded++;
       end
@@ -338,6 +341,7 @@ module bdu_xprop_tb;
     sent_accepted  = 0;
     sent_discarded = 0;
     sent_flagged   = 0;
+    tile_flagged   = '{0, 0, 0, 0};
     egress_beats   = 0;
   endtask
 
@@ -402,6 +406,11 @@ module bdu_xprop_tb;
     expect_register("ACCEPTED", ADDR_ACCEPTED, sent_accepted);
     expect_register("DISCARDED", ADDR_DISCARDED, discarded_before + sent_discarded);
     expect_register("INPUT_FLAGGED", ADDR_INPUT_FLAGGED, sent_flagged);
+    // The tile range counts are unknown here at gate level, like RANGE_FLAGGED,
+    // because the results come from unloaded tables.
+    for (int tile = 0; tile < 4; tile++)
+      expect_register($sformatf("INPUT_FLAGGED_%0d", tile), ADDR_INPUT_FLAGGED + 17'(4 * (tile + 2)),
+                      tile_flagged[tile]);
     expect_register("STATUS", ADDR_STATUS, STATUS_IDLE);
 
     // MAIN RESET IN TRAFFIC
