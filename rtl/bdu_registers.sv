@@ -109,10 +109,11 @@ module bdu_registers
   assign register_index = addr_q[3:0];
 
   // REFUSAL HOLD
-  // An access can spend up to about 170 ns in the bridge (24 clk cycles at 7.2 ns
-  // with hclk at 20 ns), and the one-stage unit drains in 23 cycles. The tables
-  // stay refused for 24 cycles after the unit goes idle, so that an access taken
-  // while a ray was in the unit still gets ERROR.
+  // An access that waits behind another can spend up to about 170 ns in the
+  // bridge (24 clk cycles at 7.2 ns with hclk at 20 ns), longer than the last
+  // ray of a drain may take to leave. The tables stay refused for 24 cycles
+  // after run was last set or a ray was last in the unit, so that an access
+  // taken while a ray was in the unit still gets ERROR.
   localparam logic [4:0] REFUSAL_HOLD = 5'd24;
 
   logic [4:0] hold_count;
