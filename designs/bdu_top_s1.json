@@ -72,7 +72,7 @@
       "+test=rst_pulse",
       "+test=run_mid",
       "+test=pair_err",
-      "+test=gaps",
+      "+test=gaps,tile_counts",
       "+test=reset_load +seed=1",
       "+test=reset_load +seed=2",
       "+test=bounds",

@@ -206,3 +206,63 @@ def egress_result(result):
 
 def unit_result(ray, itab, jacobian, stages=2):
     return egress_result(lane_result(ray, itab, jacobian, stages))
+
+
+# RANGE FLAG TERMS
+
+RANGE_TERMS = ("clamp_x", "clamp_y", "clamp_z", "saturation", "negative")
+
+
+def range_terms(ray, itab, jacobian, stages=2):
+    """Names of the terms that set the range flag of the unit's result, in the order of RANGE_TERMS."""
+    trace, _, _ = lane_trace(ray, itab, jacobian, stages)
+    nodes = jacobian_nodes(jacobian)
+    bins = ray_bins(ray)
+    saturated = False
+    for water, bone in trace[:-1]:
+        saturated = gauss_newton_stage(nodes, water, bone, bins)[2] or saturated
+    water, bone = trace[-1]
+    present = {
+        "clamp_x": bins[0] >> 10 == 15,
+        "clamp_y": bins[1] >> 10 == 15,
+        "clamp_z": bins[2] >> 11 == 7,
+        "saturation": saturated,
+        "negative": water < 0 or bone < 0,
+    }
+    return tuple(term for term in RANGE_TERMS if present[term])
+
+
+# COUNTERS
+
+TILES = 4
+COUNTER_MASK = 0xFFFFFFFF
+
+
+def tile_of(pair, slot):
+    """Tile of a ray: in_pair (or out_pair) gives the pair, the slot the tile within it."""
+    if pair not in (0, 1) or slot not in (0, 1):
+        raise ValueError(f"pair {pair} slot {slot}")
+    return 2 * pair + slot
+
+
+def tile_flag_counts(results, start=None):
+    """INPUT_FLAGGED_T and RANGE_FLAGGED_T after counting (tile, ray, result) triples of egress results.
+
+    start gives the eight counter values before, input counts first. Each counter wraps at 2^32.
+    """
+    counts = list(start) if start is not None else [0] * (2 * TILES)
+    if len(counts) != 2 * TILES:
+        raise ValueError(f"{len(counts)} start values, expected {2 * TILES}")
+    for tile, ray, result in results:
+        if not 0 <= tile < TILES:
+            raise ValueError(f"tile {tile}")
+        if (ray >> RAY_SATURATED) & 1 or (ray >> RAY_BAD_PIXEL) & 1:
+            counts[tile] = (counts[tile] + 1) & COUNTER_MASK
+        if (result >> RESULT_RANGE_FLAG) & 1:
+            counts[TILES + tile] = (counts[TILES + tile] + 1) & COUNTER_MASK
+    return counts[:TILES], counts[TILES:]
+
+
+def unit_flag_counts(input_counts, range_counts):
+    """INPUT_FLAGGED and RANGE_FLAGGED as the sums of the tile counters."""
+    return sum(input_counts) & COUNTER_MASK, sum(range_counts) & COUNTER_MASK

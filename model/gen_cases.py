@@ -17,12 +17,18 @@ FLAGGED = 16
 RANDOM_RAYS = 32
 SIGN_RAYS = 12
 SIGN_DRAWS = 20000
+RANGE_GROUP_RAYS = 4
+RANGE_DRAWS = 20000
 BOUNDARY_VALUES = (0, 1023, 1024, 15359, 15360, 16383)
 Z_BOUNDARY_VALUES = (0, 2047, 2048, 14335, 14336, 16383)
 
 # Water negative, bone negative and the lane's range flag, in the order of the sign group
 SIGN_CLASSES = ((False, False, False), (False, False, True), (True, False, False),
                 (True, False, True), (False, True, False), (False, True, True))
+
+# Terms of the unit's range flag that the range group reaches alone, in its order. Through the tile
+# tables a z clamp always comes with a saturation or a negative length.
+RANGE_GROUP = ("clamp_x", "clamp_y", "saturation", "negative")
 
 
 # RAY GROUPS
@@ -114,6 +120,40 @@ def sign_rays(index, itab, nodes):
     raise RuntimeError(f"tile {index}: sign group incomplete after {SIGN_DRAWS} draws")
 
 
+def range_group_rays(index, itab, nodes):
+    """Random rays that set the unit's range flag through one term alone, with one and with two stages."""
+    rng = np.random.default_rng(9600 + index)
+    rays = []
+    for term in RANGE_GROUP:
+        found = []
+        for _ in range(RANGE_DRAWS):
+            bins = [int(value) for value in rng.integers(0, 1 << 14, 3)]
+            if term == "clamp_x":
+                bins[0] = int(rng.integers(15 << 10, 1 << 14))
+            elif term == "clamp_y":
+                bins[1] = int(rng.integers(15 << 10, 1 << 14))
+            ray = bdu_model.make_ray(*bins)
+            if all(bdu_model.range_terms(ray, itab, nodes, stages) == (term,) for stages in (1, 2)):
+                found.append(ray)
+                if len(found) == RANGE_GROUP_RAYS:
+                    break
+        else:
+            raise RuntimeError(f"tile {index}: {len(found)} rays with {term} alone after {RANGE_DRAWS} draws")
+        rays += found
+    return rays
+
+
+def check_range_group(index, rays, itab, nodes):
+    for number, ray in enumerate(rays):
+        term = RANGE_GROUP[number // RANGE_GROUP_RAYS]
+        for stages in (1, 2):
+            terms = bdu_model.range_terms(ray, itab, nodes, stages)
+            flag = bdu_model.unpack_result(bdu_model.unit_result(ray, itab, nodes, stages))[3]
+            if terms != (term,) or not flag:
+                raise RuntimeError(f"tile {index} range ray {number}: terms {terms} and flag {flag} "
+                                   f"with {stages} stages, expected {term} alone")
+
+
 def tile_rays(built, index):
     tile = built["tile"]
     rng = np.random.default_rng(9000 + index)
@@ -162,12 +202,20 @@ def main():
         results = {stages: [bdu_model.egress_result(value) for value in lane_results[stages]]
                    for stages in (1, 2)}
 
+        range_rays = range_group_rays(index, itab, nodes)
+        check_range_group(index, range_rays, itab, nodes)
+        range_results = {stages: [bdu_model.unit_result(ray, itab, nodes, stages) for ray in range_rays]
+                         for stages in (1, 2)}
+
         prefix = args.output / f"tile{index}"
         write_hex(prefix.with_name(f"tile{index}_itab.hex"), itab, 8)
         write_hex(prefix.with_name(f"tile{index}_jac.hex"), bdu_model.jacobian_words(nodes), 8)
         write_hex(prefix.with_name(f"tile{index}_rays.hex"), rays, 11)
         write_hex(prefix.with_name(f"tile{index}_results_s1.hex"), results[1], 9)
         write_hex(prefix.with_name(f"tile{index}_results_s2.hex"), results[2], 9)
+        write_hex(prefix.with_name(f"tile{index}_range_rays.hex"), range_rays, 11)
+        write_hex(prefix.with_name(f"tile{index}_range_results_s1.hex"), range_results[1], 9)
+        write_hex(prefix.with_name(f"tile{index}_range_results_s2.hex"), range_results[2], 9)
 
         # The lane's own results, without the unit's flag on negative lengths
         lane_prefix = args.lane_output / f"tile{index}"
@@ -180,9 +228,11 @@ def main():
         if not args.quiet:
             second = [bdu_model.unpack_result(value) for value in results[2]]
             changed = sum(a != b for a, b in zip(results[1], results[2]))
-            print(f"tile {index}: {len(rays)} rays, range flag {sum(r[3] for r in second)}, "
-                  f"input flag {sum(r[2] for r in second)}, negative {sum(r[0] < 0 or r[1] < 0 for r in second)}, "
-                  f"stage 2 differs {changed}")
+            input_counts, range_counts = bdu_model.tile_flag_counts(
+                [(index, ray, result) for ray, result in zip(rays + range_rays, results[2] + range_results[2])])
+            print(f"tile {index}: {len(rays)} rays and {len(range_rays)} in the range group, "
+                  f"range flag {range_counts[index]}, input flag {input_counts[index]}, "
+                  f"negative {sum(r[0] < 0 or r[1] < 0 for r in second)}, stage 2 differs {changed}")
 
 
 if __name__ == "__main__":

@@ -217,6 +217,79 @@ def unit_result_adds_the_signs():
     expect(bdu.unit_result(ray, itab, nodes, 1), bdu.pack_result(-3, -1, False, True), "unit result")
 
 
+# RANGE FLAG TERMS
+
+@check
+def range_terms_alone():
+    itab = ramp_itab()
+    nodes = uniform_jacobian((0, 0, 0), (0, 0, 0), (0, 0, 0))
+    # Zero gains on node (0, 0) give lengths of 0, so only the clamps set the flag.
+    expect(bdu.range_terms(bdu.make_ray(1000, 2000, 3000), itab, nodes), (), "no term")
+    expect(bdu.range_terms(bdu.make_ray(15360, 2000, 3000), itab, nodes), ("clamp_x",), "x clamp")
+    expect(bdu.range_terms(bdu.make_ray(1000, 16383, 3000), itab, nodes), ("clamp_y",), "y clamp")
+    expect(bdu.range_terms(bdu.make_ray(1000, 2000, 14336), itab, nodes), ("clamp_z",), "z clamp")
+    expect(bdu.range_terms(bdu.make_ray(16383, 16383, 16383), itab, nodes), ("clamp_x", "clamp_y", "clamp_z"), "all clamps")
+
+    nodes = uniform_jacobian((100, 100, 100), (1024, 0, 0), (1, 0, 0))
+    expect(bdu.range_terms(bdu.make_ray(97, 100, 100), itab, nodes, 1), ("negative",), "negative lengths")
+    # Only node (0, 0) has a gain, so the second stage lands on a node that gives 30720 and no flag.
+    nodes = uniform_jacobian((0, 0, 0), (0, 0, 0), (0, 0, 0))
+    nodes[0] = bdu.pack_jacobian_node((0, 0, 0), (4096, 0, 0), (0, 0, 0))
+    zero_itab = [0] * bdu.ITAB_WORDS
+    for stages in (1, 2):
+        expect(bdu.range_terms(bdu.make_ray(7999, 0, 0), zero_itab, nodes, stages), (), f"31996 in stage 1, {stages} stages")
+        expect(bdu.range_terms(bdu.make_ray(12000, 0, 0), zero_itab, nodes, stages), ("saturation",),
+               f"48000 in stage 1, {stages} stages")
+
+
+# COUNTERS
+
+@check
+def tile_of_pair_and_slot():
+    expect([bdu.tile_of(pair, slot) for pair in (0, 1) for slot in (0, 1)], [0, 1, 2, 3], "tiles")
+    for pair, slot in ((2, 0), (0, -1)):
+        try:
+            bdu.tile_of(pair, slot)
+        except ValueError:
+            continue
+        raise AssertionError(f"pair {pair} slot {slot} was taken")
+
+
+@check
+def tile_counts_by_hand():
+    plain = bdu.make_ray(1, 2, 3)
+    saturated = bdu.make_ray(1, 2, 3, saturated=1)
+    bad = bdu.make_ray(1, 2, 3, bad_pixel=1)
+    both = bdu.make_ray(1, 2, 3, saturated=1, bad_pixel=1)
+    ranged = bdu.pack_result(0, 0, False, True)
+    events = [(0, saturated, 0), (0, plain, ranged), (1, bad, ranged), (3, both, 0), (3, plain, 0),
+              (3, saturated, ranged), (2, plain, 0)]
+    input_counts, range_counts = bdu.tile_flag_counts(events)
+    expect((input_counts, range_counts), ([1, 1, 0, 2], [1, 1, 0, 1]), "counts")
+    expect(bdu.unit_flag_counts(input_counts, range_counts), (4, 3), "unit-wide counts")
+
+
+@check
+def tile_counts_wrap():
+    start = [0xFFFFFFFF, 5, 0, 0xFFFFFFFE, 0, 0xFFFFFFFF, 7, 0]
+    flagged = bdu.make_ray(1, 2, 3, bad_pixel=1)
+    ranged = bdu.pack_result(0, 0, False, True)
+    input_counts, range_counts = bdu.tile_flag_counts([(0, flagged, 0), (3, flagged, 0), (1, 0, ranged)], start)
+    expect((input_counts, range_counts), ([0, 5, 0, 0xFFFFFFFF], [0, 0, 7, 0]), "wrapped counts")
+    expect(bdu.unit_flag_counts(input_counts, range_counts), (4, 7), "sums mod 2^32")
+    expect(bdu.unit_flag_counts([0xFFFFFFFF, 1, 0, 0], [0x80000000] * 2 + [0] * 2), (0, 0), "sums that wrap")
+
+
+@check
+def tile_counts_refuse_bad_input():
+    for events, start in (([(4, 0, 0)], None), ([(-1, 0, 0)], None), ([], [0] * 7)):
+        try:
+            bdu.tile_flag_counts(events, start)
+        except ValueError:
+            continue
+        raise AssertionError(f"{events} with start {start} was taken")
+
+
 # TABLE WORDS
 
 @check
@@ -257,8 +330,8 @@ def itab_word_fields():
 @check
 def cases_regenerate_identically():
     committed = sorted(path.name for path in CASES.glob("*.hex"))
-    if len(committed) != 20:
-        raise AssertionError(f"{len(committed)} hex files in tests/cases, expected 20")
+    if len(committed) != 32:
+        raise AssertionError(f"{len(committed)} hex files in tests/cases, expected 32")
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, str(MODEL / "gen_cases.py"), "--output", folder, "--quiet"], check=True)
         generated = sorted(path.name for path in pathlib.Path(folder).glob("*.hex"))
@@ -279,6 +352,22 @@ def cases_match_model():
             results = load_hex(CASES / f"tile{tile}_results_s{stages}.hex")
             computed = [bdu.unit_result(ray, itab, words, stages) for ray in rays]
             expect(computed == results, True, f"tile {tile}, {stages} stages")
+
+
+@check
+def range_group_terms():
+    for tile in range(4):
+        itab = load_hex(CASES / f"tile{tile}_itab.hex")
+        words = load_hex(CASES / f"tile{tile}_jac.hex")
+        rays = load_hex(CASES / f"tile{tile}_range_rays.hex")
+        expect(len(rays), len(gen_cases.RANGE_GROUP) * gen_cases.RANGE_GROUP_RAYS, f"tile {tile} range group size")
+        wanted = [(term,) for term in gen_cases.RANGE_GROUP for _ in range(gen_cases.RANGE_GROUP_RAYS)]
+        for stages in (1, 2):
+            results = load_hex(CASES / f"tile{tile}_range_results_s{stages}.hex")
+            expect([bdu.range_terms(ray, itab, words, stages) for ray in rays], wanted, f"tile {tile}, {stages} stages")
+            expect([bdu.unit_result(ray, itab, words, stages) for ray in rays], results, f"tile {tile} results, {stages} stages")
+            _, range_counts = bdu.tile_flag_counts((tile, ray, result) for ray, result in zip(rays, results))
+            expect(range_counts[tile], len(rays), f"tile {tile} range flags, {stages} stages")
 
 
 @check
