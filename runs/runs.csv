@@ -133,3 +133,11 @@ release-4.0,2026-12-24,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make rele
 signoff-4.0,2026-12-24,both,signoff,20685,357718,0.153,0.000,0.087,0,0,make signoff in a second fresh clone of dacc8c7; stopped at 02:51 the same way; the same verdicts figures and GDS bytes as release-4.0 with the lane's extra DRC rules (1850 s); hand-off equal byte for byte to release-4.0's (the six top timing views included) but for the SPEF *DATE line and the sign-off reports
 release-4.0-s1,2026-12-24,both_s1,signoff,16817,,0.073,0.000,0.016,0,0,make STAGES=1 signoff-product SIGNOFF_FLAGS=--release in a fresh clone of dacc8c7 with an empty build folder and HOME; SIGNOFF PASS bdu_lane_s1 30 and bdu_top_s1 31 at the release bars; every check of ours passed; figures and GDS bytes equal to record-4.0-s1 (lane 5f574e2d... top eb831226...); grade: bdu_lane_s1-8.0ns OPEN (29 passed; sdc period/func pending) and top grade 7 passed with sdc open; exit 0 in 85 min 43 s
 signoff-4.0-s1,2026-12-24,both_s1,signoff,16817,,0.073,0.000,0.016,0,0,make STAGES=1 signoff-product in a second fresh clone of dacc8c7: SIGNOFF PASS bdu_lane_s1 30 (extra DRC rules included) and bdu_top_s1 31; every check of ours up to the grade passed with the same figures and GDS bytes; still in the grade's lane DRC when the session ended
+top41-a,2026-12-24,both,eco,2997,,0.106,0.000,-0.017,0,0,first tops of revision 3 (both products; 2997 and 2973 cells at synthesis) with the flow's clk-input hold repaired 0.2 ns beyond the budget: global route 0 overflow; ECO hold -0.017 ns (two-stage) and -0.002 ns (one-stage) on in_data into the ingress register; 0.2 ns is more than the spread it stands for
+top41-b,2026-12-24,both,eco,2997,,0.149,0.000,0.053,0,0,clk-input hold 0.1 ns beyond the budget: ECO two-stage +0.149/+0.053 ns and one-stage +0.390/+0.059 ns; sign-off electrical of the two-stage top failed port_buffers on rst_n (repair had removed its port buffer)
+top41-c,2026-12-24,both,cts,,,,,,,,port nets kept from repair by dont-touch: the clock tree stopped on ODB-0372 because the supply nets were marked too
+top41-d,2026-12-24,both,eco,2997,,0.113,0.000,0.018,0,0,dont-touch on signal port nets only: ECO two-stage +0.113/+0.018 and one-stage +0.390/+0.085 ns; sign-off slack electrical clocks ir passed on both tops; flat func fast hold +0.080 (two-stage) and +0.078 ns (one-stage; +0.016 in 4.0) and shift fast +0.091 ns (one-stage); worst flat hold now on lane-to-spine and table-request paths and not on a port
+top41-e,2026-12-24,both,eco,2984,,0.119,0.000,0.042,0,0,after the refusal hold's reset fix (2984 and 2972 cells): ECO two-stage +0.119/+0.042 ns and one-stage +0.379/+0.069 ns; spine utilization at placement 20.28% (two-stage; 14.00% in 4.0) and 20.97% (one-stage; 14.69% in 4.0)
+s1-lane-grade-41,2026-12-24,lane_s1,signoff,16817,,,,,,,signoff run signoff/bdu_lane_s1.toml -D grade=8.0ns on the 4.0 one-stage lane under the corrected lock (8.0 ns longest clk period): SIGNOFF PASS bdu_lane_s1-8.0ns 30 passed in 18 min 49 s
+record-4.1,2026-12-24,top,signoff,2980,98148,1.025,0.000,0.093,0,0,signoff run --record of both tops of revision 3 (runs/signoff.csv rows of bdu_top and bdu_top_s1) with the lanes of 4.0: two-stage setup +1.025 hold +0.093 ns power 255.30 mW; one-stage 2968 cells setup +0.800 hold +0.095 ns power 231.02 mW; 29 checks passed at each top and levels failed because the lanes' sign-off reports came before the top RTL changed (the release run signs the lanes off again first)
+lanefn-41,2026-12-24,lane,function,,,,,,,,signoff run --only lock design bench coverage mutants of bdu_lane and bdu_lane_s1 with the revision 3 testbench and top RTL: 5 passed at each

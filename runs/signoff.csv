@@ -66,34 +66,34 @@ bdu_lane_s1-8.0ns,wire_length_um,1.0449e+06
 bdu_top,bench_rays_per_cycle,2
 bdu_top,bench_window_end_ns,359600
 bdu_top,bench_window_start_ns,345200
-bdu_top,cell_area_um2,70175.5
+bdu_top,cell_area_um2,98148.2
 bdu_top,core_area_um2,4.93627e+06
 bdu_top,die_area_um2,4.93627e+06
 bdu_top,die_aspect,1.33346
-bdu_top,excepted_endpoints,924
+bdu_top,excepted_endpoints,1446
 bdu_top,exceptions,10
-bdu_top,hold_slack_ns,0.072795
+bdu_top,hold_slack_ns,0.092864
 bdu_top,max_delays_ns,7.2
 bdu_top,period_ns,7.2
-bdu_top,power_mw,253.143
-bdu_top,setup_slack_ns,0.609589
-bdu_top,synth_cells,1925
-bdu_top,timed_endpoints,4052
-bdu_top,wire_length_um,697493
+bdu_top,power_mw,255.302
+bdu_top,setup_slack_ns,1.02459
+bdu_top,synth_cells,2980
+bdu_top,timed_endpoints,5618
+bdu_top,wire_length_um,746399
 bdu_top_s1,bench_rays_per_cycle,2
 bdu_top_s1,bench_window_end_ns,335639
 bdu_top_s1,bench_window_start_ns,321239
-bdu_top_s1,cell_area_um2,70373.3
+bdu_top_s1,cell_area_um2,96765.6
 bdu_top_s1,core_area_um2,4.44487e+06
 bdu_top_s1,die_area_um2,4.44487e+06
 bdu_top_s1,die_aspect,1.33346
-bdu_top_s1,excepted_endpoints,934
+bdu_top_s1,excepted_endpoints,1446
 bdu_top_s1,exceptions,10
-bdu_top_s1,hold_slack_ns,0.073073
+bdu_top_s1,hold_slack_ns,0.094896
 bdu_top_s1,max_delays_ns,7.2
 bdu_top_s1,period_ns,7.2
-bdu_top_s1,power_mw,228.898
-bdu_top_s1,setup_slack_ns,1.29043
-bdu_top_s1,synth_cells,1943
-bdu_top_s1,timed_endpoints,4082
-bdu_top_s1,wire_length_um,671334
+bdu_top_s1,power_mw,231.022
+bdu_top_s1,setup_slack_ns,0.800338
+bdu_top_s1,synth_cells,2968
+bdu_top_s1,timed_endpoints,5618
+bdu_top_s1,wire_length_um,720911
