@@ -129,7 +129,7 @@ Ray and result formats
      - input flag: the ray's saturated or bad-pixel bit was set
    * - ``[33]``
      - range flag: an index was clamped, a Gauss-Newton stage saturated, or
-       (in revision 2) the water or bone path length is negative
+       (from revision 2) the water or bone path length is negative
 
 Flagged rays are computed like any other. A negative path length lies
 outside the calibrated basis, as with contrast agent or metal in the ray, so
@@ -176,7 +176,8 @@ Only 32-bit transfers are supported (``hsize`` = 3'b010, ``haddr[1:0]`` = 0).
    * - 0x00000
      - ID
      - RO
-     - 0x42445502 in revision 2, 0x42445501 in revision 1
+     - 0x42445503 in revision 3 (0x42445502 in revision 2, 0x42445501 in
+       revision 1)
    * - 0x00004
      - CTRL
      - RW
@@ -200,8 +201,16 @@ Only 32-bit transfers are supported (``hsize`` = 3'b010, ``haddr[1:0]`` = 0).
    * - 0x0001C
      - RANGE_FLAGGED
      - RO
-     - egress results with the range flag, in revision 2 also those flagged
-       for a negative length
+     - egress results with the range flag, in revision 2 and later also
+       those flagged for a negative length
+   * - 0x00020 + 4 T
+     - INPUT_FLAGGED_T
+     - RO
+     - accepted rays of tile T (0 to 3) with the saturated or bad-pixel bit
+   * - 0x00030 + 4 T
+     - RANGE_FLAGGED_T
+     - RO
+     - egress results of tile T (0 to 3) with the range flag
    * - 0x10000 + 0x4000 L + 4 W
      - ITAB L
      - RW
@@ -211,9 +220,32 @@ Only 32-bit transfers are supported (``hsize`` = 3'b010, ``haddr[1:0]`` = 0).
      - RW
      - lane L Jacobian, node N = {n_water[3:0], n_bone[3:0]}, word K of 0 to 3
 
-The counters are 32 bits, wrap at 2^32, and are cleared by the main reset.
-``run`` is cleared by the main reset. Every other address in 0x00000 to
-0x1FFFF is unmapped.
+The counters are 32 bits, wrap at 2^32, are cleared by the main reset and
+are kept through the fabric reset. ``run`` is cleared by the main reset.
+Every other address in 0x00000 to 0x1FFFF is unmapped.
+
+Counters
+~~~~~~~~
+
+The tile of a ray is set by the beat's ``in_pair`` and the ray's slot: tile
+2 ``in_pair`` + slot. INPUT_FLAGGED_T counts at the spine register, in the
+cycle after the beat is accepted, like INPUT_FLAGGED. RANGE_FLAGGED_T counts
+as the result leaves on the egress port, with ``out_pair`` and the slot
+giving the tile, like RANGE_FLAGGED.
+
+A read takes the counter's value at the ``clk`` edge on which the main
+domain captures the response. An increment on that same edge is not in the
+value read and shows in the next read. While rays flow, a read therefore
+returns a count that lies between the counts at the start and at the end of
+the access.
+
+At every ``clk`` edge INPUT_FLAGGED equals the sum of INPUT_FLAGGED_0 to
+INPUT_FLAGGED_3 modulo 2^32, and RANGE_FLAGGED the sum of RANGE_FLAGGED_0
+to RANGE_FLAGGED_3, because every count starts at 0 on the same reset and
+each flagged ray adds one to its tile's counter and one to the unit's. The
+registers are read one at a time, so the values read sum to the unit's
+value only when nothing is counted between the first and the last read,
+for example with ``run`` cleared and STATUS reading idle.
 
 Table words
 ~~~~~~~~~~~
@@ -257,19 +289,20 @@ A transfer gets ERROR and has no effect when:
 
 - ``hsize`` is not a word or ``haddr[1:0]`` is not 0,
 - its address is unmapped, or it writes ID, STATUS or a counter,
-- it reads or writes a table while ``run`` is set or a ray is in the unit,
-  and in the one-stage unit also within 24 ``clk`` cycles after the unit
-  goes idle, as the main domain sees it,
+- it reads or writes a table while ``run`` is set, while a ray is in the
+  unit, or within 24 ``clk`` cycles after the last cycle in which ``run``
+  was set or a ray was in the unit, as the main domain sees it (a main reset
+  does not start this hold),
 - the main domain is in reset as the fabric domain sees it (STATUS bit 1 set),
   except for a STATUS read, which gives OKAY with 0x00000003.
 
 An access that waits behind another one can take up to about 170 ns to
 reach the main domain, and the one-stage unit drains in 23 cycles (165.6 ns
-at 7.2 ns). The hold there keeps an access that was taken while a ray was in
-the unit from completing with OKAY. In the one-stage unit, software that
-loads tables after clearing ``run`` waits until STATUS reads idle and then
-24 ``clk`` cycles more, or repeats an access that got ERROR, which had no
-effect.
+at 7.2 ns). The hold keeps an access that was taken while a ray was in the
+unit from completing with OKAY. Software that loads tables after clearing
+``run`` waits until STATUS reads idle and then 24 ``clk`` cycles more, even
+when the unit held no ray, or repeats an access that got ERROR, which had no
+effect. The bound rests on ``hclk`` at 20 ns.
 
 Register and table accesses cross into the main domain through a four-phase
 request and acknowledge handshake. An access waiting on the handshake when
@@ -334,9 +367,22 @@ behind and a lane busy.
 Revisions
 ---------
 
-This note gives revision 2 of the interface. Revision 1 is release 1.0 and
-differs only in the range flag of a result with a negative length and in the
-ID value, as the result format and the register table state. Both revisions
-are listed in the plan (Glaslyn-BDU plan, section "Revisions"). Releases 1.1
-and 2.0 both implement revision 2, and nothing seen at the ports or
-registers differs between them.
+This note gives revision 3 of the interface, which release 4.1 implements
+in both products. It differs from revision 2 in these points:
+
+- INPUT_FLAGGED_T and RANGE_FLAGGED_T at 0x00020 to 0x0003C, which were
+  unmapped and gave ERROR,
+- ID 0x42445503,
+- the refusal of table accesses for 24 ``clk`` cycles after ``run`` was
+  last set or a ray was last in the unit, which in revision 2 only the
+  one-stage unit of release 4.0 had. In the two-stage unit a table access
+  right after ``run`` is cleared can now get ERROR, where revision 2 gave
+  OKAY.
+- no refusal after a main reset. In release 4.0 the one-stage unit also
+  refused tables for about 24 cycles after a main reset ended, against the
+  rule that accesses complete normally once STATUS bit 1 reads 0.
+
+Revision 2 (releases 1.1, 2.0, 3.0 and 4.0) differs from revision 1
+(release 1.0) only in the range flag of a result with a negative length and
+in the ID value. The revisions are listed in the plan (Glaslyn-BDU plan,
+section "Revisions").

@@ -467,6 +467,38 @@ flags are taken from the ingress register and the range flags from the egress
 register, so each counter adds 0, 1 or 2 per cycle. In revision 2
 RANGE_FLAGGED therefore also counts the results flagged for a negative length.
 
+Tile counters
+~~~~~~~~~~~~~
+
+Revision 3 counts the flags of each sensor tile as well, so that the host can
+watch one tile's calibration drift during a scan. Both places where the unit
+counts already know each ray's tile. The ingress register holds one valid flag
+per pair beside the two slots, so the flag of tile 2p + s is pair p's valid
+AND slot s's saturated or bad-pixel bit. The egress register holds
+``out_pair`` beside the two results, so the range flag of slot s counts for
+tile 2 ``out_pair`` + s. A result's range flag is 0 while ``out_valid`` is
+low, so no valid term is needed there.
+
+``bdu_ingress`` and ``bdu_egress`` therefore each give four one-bit tile
+strobes, and ``bdu_registers`` holds the eight 32-bit counters beside the
+unit-wide ones, on the same reset (``rst_late_n``) and read through the same
+response multiplexer. Only the eight strobes cross the spine from the
+steering and the merge, and the 32-bit values stay next to the read path.
+Each tile counter adds 0 or 1 per cycle, and the tile strobes of a cycle add
+up to the unit-wide increment, so the sum rule of the interface note holds at
+every edge by construction.
+
+The counters cost 256 flops and eight 32-bit incrementers. The top's first
+synthesis grows from 1,929 to 2,984 cells and from 669 to 930 flops in the
+two-stage unit (256 for the counters and 5 for the refusal hold of section
+"Table accesses"), and from 1,947 to 2,972 cells and 674 to 930 flops in the
+one-stage unit, about 21,000 um2 of cells in each. The spine holds about
+86,000 um2 of cells after placement, against about 59,000 um2 in release 4.0,
+and stays under a quarter full (runs/tile_counters.rst). Every new flop is
+swapped for a scan flop and stitched into the top's ``clk`` chain by the
+flow, like the other spine flops. The incrementers are short paths at
+7.2 ns, since their carry chains start and end in the same register.
+
 Register access
 ~~~~~~~~~~~~~~~
 
@@ -488,8 +520,9 @@ other access crosses into the main domain on a four-phase handshake:
   lowers the request. The main side drops the acknowledge when it sees the
   request low.
 
-A table access is refused with ERROR on the main side when ``run`` is set or
-the unit is not idle. Otherwise it is sent to the addressed lane's table port
+A table access is refused with ERROR on the main side when ``run`` is set,
+when the unit is not idle, or for 24 ``clk`` cycles after it goes idle
+(section "Table accesses"). Otherwise it is sent to the addressed lane's table port
 as a one-cycle ``table_request``, with ``table_addr = haddr[13:2]``, and the
 response waits for the lane's ``table_done``.
 
@@ -823,10 +856,14 @@ A table access crosses the register bridge in up to about 170 ns (24 clk
 cycles at 7.2 ns with ``hclk`` at 20 ns) when it waits behind an earlier
 access. The one-stage unit drains in 23 cycles, 165.6 ns, so an access taken
 while its last ray was in the unit could reach the main domain after the
-unit went idle and complete with OKAY. In the one-stage unit the main side
+unit went idle and complete with OKAY. The main side
 therefore refuses table accesses for 24 ``clk`` cycles after the unit goes
 idle (Glaslyn-BDU interface, section "Responses"). The two-stage unit drains
-in 216 ns and builds without the hold.
+in 216 ns, but an access taken late in its drain can reach the main domain
+just as well after the unit went idle, so from revision 3 it has the same
+rule. The hold starts again in every cycle in which ``run`` is set or a ray
+is in the unit, and a main reset, which leaves the unit empty, does not
+start it.
 
 Revisions
 ---------
@@ -843,3 +880,7 @@ Revisions
   "Gauss-Newton stage"), to meet the power target (section "Power").
 - Release 4.0 adds the one-stage unit on its own outline (section
   "One-stage unit"). The two-stage unit is built as in release 3.0.
+- Revision 3, in release 4.1, adds the tile counters (section "Tile
+  counters") and gives both products the refusal hold of section "Table
+  accesses", with ID 0x42445503. Only the top is laid out again, inside its
+  outline, and the lanes are those of release 4.0.
