@@ -21,7 +21,7 @@ endef
 TOP_STAGE_SCRIPTS = flow/common/stage.tcl flow/common/platform.tcl flow/top/lane_views.tcl flow/top/exceptions.tcl
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top eco-top final-top gds-top picture-top picture-routed-top \
-  check-floorplan-top flat-timing-top clock-check-top
+  check-floorplan-top flat-timing-top clock-check-top spine-report-top
 
 floorplan-top: $(TOP_PNR_DIR)/1_floorplan.odb
 place-top: $(TOP_PNR_DIR)/4_place.odb
@@ -91,6 +91,13 @@ doc/top$(PRODUCT_SUFFIX)_routed.png: flow/top/picture.tcl $(TOP_PNR_DIR)/final.d
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_PNR_DIR)/picture_routed.log 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_PNR_DIR)/picture_routed.log; exit 1)
 	test -s $@ || (echo "picture: $@ not written"; exit 1)
+
+# SPINE REPORT
+# The spine's utilization and where the flag counters sit, on the placed top.
+spine-report-top: $(TOP_PNR_DIR)/4_place.odb
+	SPINE_DB=$(TOP_PNR_DIR)/4_place.odb $(PNR) -exit flow/top/spine_utilization.tcl > $(TOP_PNR_DIR)/spine.log 2>&1 \
+	  || (tail -20 $(TOP_PNR_DIR)/spine.log; exit 1)
+	grep "^spine\|flops" $(TOP_PNR_DIR)/spine.log
 
 # CHECKS
 check-floorplan-top: $(TOP_PNR_DIR)/4_place.odb
