@@ -187,7 +187,7 @@ ci:
 # make signoff runs both products side by side, each in its own build folder
 # with four threads a tool, and writes each product's log to build/logs;
 # signoff-product runs the one that STAGES names.
-SIGNOFF_CHECKS = check-floorplan-lane check-floorplan-top check-spares-lane check-spares-top scan-shift xprop xprop-gates \
+SIGNOFF_CHECKS = check-floorplan-lane check-floorplan-top spine-report-top check-spares-lane check-spares-top scan-shift xprop xprop-gates \
   flat-timing-top clock-check-top check-currents antenna-top handoff check-ports grade-8.0ns
 
 # SIGNOFF_FLAGS passes --record after a change that moves the figures, or
