@@ -274,6 +274,124 @@ is a property of the testbench and stands as written.
        8.0 ns, as in release 3.0.
      - ``make STAGES=1 grade-8.0ns``
 
+Tile counters of release 4.1
+----------------------------
+
+The change to interface revision 3 (Glaslyn-BDU plan, sections "Tile
+counters" and "Table accesses") was reviewed against the requirements, the
+plan and the RTL, by working its cases through the RTL and then running
+each in the simulator on copies of the RTL and benches: the registers bench
+and the top-level testbench in both products at 7.2 and 8.0 ns, four extra
+tests in a copy of the testbench (tile counts, the hold after clearing
+``run``, the hold after a main reset, and bridge latency), the same tests on
+the revision 2 RTL of release 4.0, and the four-state bench. Synthesis, the
+layout and sign-off were not part of the review. R1 to R4 were fixed before
+the release run. R5 to R8 needed no change to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - ``idle_q`` reset to 0, so the first cycle after a main reset loaded
+       the refusal hold, and tables were refused up to about 30 ``clk``
+       edges after ``rst_n`` rose. A table read five ``hclk`` cycles after
+       a 10 to 60 ns ``rst_n`` pulse got ERROR in 8 of 8 tries at 8.0 ns,
+       against the interface's rule that accesses complete normally once
+       STATUS bit 1 reads 0. The one-stage unit of release 4.0 has the
+       same fault.
+     - high
+     - ``idle_q`` resets to 1. The unit is empty when the reset ends, and
+       the fabric side answers STATUS while the main domain is in reset,
+       so the reset value is never read as a status.
+     - ``make test-registers`` (both products) performs a table access 4
+       cycles after the reset ends and failed before the fix;
+       ``rst_main`` at both grades, whose table read on the first free
+       ``hclk`` edge more than five cycles after ``rst_n`` rises got ERROR
+       before the fix in both products
+   * - R2
+     - Clearing ``run`` on an idle unit also starts the hold, while the
+       draft interface said the hold follows the unit going idle. With
+       ``run`` set and no ray, a table read pipelined behind the CTRL write
+       that clears ``run`` got ERROR in 4 and 6 of 8 tries at 7.2 ns (two
+       seeds) in the two-stage unit, where revision 2 gave OKAY.
+     - medium
+     - The interface gives the rule the RTL has: 24 ``clk`` cycles after
+       the last cycle in which ``run`` was set or a ray was in the unit.
+       Its revision list says that a two-stage table access right after
+       ``run`` is cleared can now get ERROR.
+     - ``make test-registers``, the ``after run`` accesses at 6, 23 and 24
+       cycles, in both products
+   * - R3
+     - The four-state bench still expected ID 0x42445502, so ``make
+       xprop`` failed.
+     - high
+     - The bench expects 0x42445503 and reads INPUT_FLAGGED_0 to 3 after
+       traffic. It leaves out RANGE_FLAGGED_T after the rays on unloaded
+       tables, whose results are unknown at gate level by design.
+     - ``make xprop`` in both products, which fails with the tiles 0 and 1
+       swapped at ingress; ``make xprop-gates`` in the release run
+   * - R4
+     - No run of the top-level testbench read 0x20 to 0x3C. The registers
+       bench drives the tile strobes itself, so nothing checked the tile of
+       a ray at ingress and egress, or the counters' clear and keep at the
+       ports, and every mutant drawn in the new logic would survive. A copy
+       with tile 0's range count taken from pair 1 passed all 12 runs.
+     - high
+     - The testbench keeps counts by tile and checks all eight counters
+       and the sum rule at the end of every test, in mid-traffic within
+       the bounds of a live read, on the edge of an increment and the
+       edges either side, across each reset, and as read-only addresses.
+     - ``tile_counts``, ``rst_main``, ``rst_fabric`` and ``errors``, in
+       both products; each fails on a copy with the tiles 0 and 1 swapped
+       at ingress, with a tile counter not cleared or cleared by the fabric
+       reset, or with the read taking the same edge's increment
+   * - R5
+     - The 24-cycle bound is argued from about 170 ns, which counts from
+       the address phase of an access that waits behind another (the case
+       of O1). The crossing alone took 82 to 109 ns in simulation, and is at
+       most five ``hclk`` and five ``clk`` periods from the RTL (136 ns,
+       18.9 cycles at 7.2 ns).
+     - low
+     - None needed: 24 cycles covers both counts at 7.2 and 8.0 ns with
+       ``hclk`` at 20 ns, which the interface names as the condition.
+     - ``make test-registers`` (the bound, cycle by cycle); the
+       ``errors`` run at both grades (the case of O1)
+   * - R6
+     - The new flops join the top's ``clk`` chain 16, which becomes the
+       unit's longest chain, so each pattern takes more shift cycles.
+     - low
+     - None needed, because the ports give the top one ``clk`` chain. The
+       integration notes give the new lengths.
+     - ``make scan-shift`` and ``make check-scan-description`` in the
+       release run
+   * - R7
+     - The 261 new flops take the clock in every cycle, since the top has
+       no clock gates, about 1.4 mW at the typical corner by the top's
+       energy per clock transition (runs/power.rst), against 12.2 mW left
+       under the 240 mW goal at 125 MHz in release 4.0.
+     - low
+     - None needed.
+     - the power goal of the 125 MHz grade at the top, in the release run
+   * - R8
+     - The plan's cost figures cite a run record that had not been
+       written.
+     - low
+     - The run record lands with the plan (runs/tile_counters.rst).
+     - none (document)
+
+Cases that found nothing: the tile of a ray at ingress and egress, the sum
+rule at every edge, the wrap and a read on an increment, reads during a main
+reset, the order of ``rst_sync_n`` and ``rst_late_n`` at the counters, the
+address decode (0x0C and 0x40 to 0xFFFF stay unmapped, with no aliasing),
+table loads that poll STATUS before the access, and new clock-domain
+crossings or unknowns (none).
+
 Notes
 -----
 

@@ -7,8 +7,8 @@ Release 4.0
 Release 4.0 (commit dacc8c7) adds the one-stage unit, ``bdu_lane_s1`` and
 ``bdu_top_s1``, on its own outline of 2,434.56 x 1,825.74 um, closed at
 7.2 ns with the 125 MHz grade on the same layout, and keeps the two-stage
-unit's layout of 3.0, whose GDS it streams byte for byte. The README gives
-both products' figures, and runs/one_stage.rst the runs, the plan against
+unit's layout of 3.0, whose GDS it streams byte for byte. The table below
+gives both products' figures, and runs/one_stage.rst the runs, the plan against
 what was measured, and what was tried and dropped. Besides the new product,
 4.0 mends what the review of 3.0 found: the README is short and this
 history holds the earlier releases, the top's 125 MHz grade run includes
@@ -16,6 +16,110 @@ sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks, the top's
 timing views are equal byte for byte after ``make release`` and ``make
 signoff``, one make macro runs the simulation checks, and the lane's flow
 constraints no longer speak of an 8 ns layout.
+
+Both products were signed off at the release bars from fresh clones with
+empty build folders and HOME: the two-stage unit by ``make release`` (run
+``release-4.0``, stopped once its two-stage part had ended) and the
+one-stage unit by ``make STAGES=1 signoff-product SIGNOFF_FLAGS=--release``
+(run ``release-4.0-s1``). The one-stage unit's 125 MHz grade runs failed
+sign-off's ``period/func`` item against the locked 7.2 ns bound of that
+release, which the lock has since corrected to 8.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Two-stage unit
+     - One-stage unit
+   * - Run, commit
+     -
+     - ``release-4.0``, dacc8c7
+     - ``release-4.0-s1``, dacc8c7
+   * - Sign-off at 7.2 ns
+     - ``SIGNOFF PASS`` at the release bars
+     - lane 30, top 31 passed
+     - lane 30, top 31 passed
+   * - ``clk`` setup, lane / top / flat
+     - 7.2 ns, 0.24 ns uncertainty
+     - +0.153 / +0.610 / +0.153 ns
+     - +0.073 / +1.290 / +0.073 ns
+   * - ``clk`` hold, lane / top / flat
+     - 0.05 ns uncertainty
+     - +0.087 / +0.073 / +0.059 ns
+     - +0.078 / +0.073 / +0.016 ns
+   * - Scan shift mode, flat setup / hold
+     - 40 ns
+     - +3.099 / +0.059 ns
+     - +1.493 / +0.016 ns
+   * - ``hclk``, port budgets
+     - 20.0 ns; in 3.2, out 4.0, AHB-Lite 9.0 ns
+     - met
+     - met
+   * - Insertion
+     - 5.1 ns
+     - 2.262 ns
+     - 2.016 ns
+   * - Skew over both levels, slow / fast
+     - 0.7 ns (0.6 kept by the plan)
+     - 0.590 / 0.246 ns
+     - 0.469 / 0.192 ns
+   * - Bank lead, least with derate / largest without
+     - at least 0.09 / at most 0.6 ns (0.5 kept)
+     - 0.251 / 0.584 ns
+     - 0.194 / 0.313 ns
+   * - Top to lane clock pin
+     - 1.8 ns
+     - 0.854 to 0.858 ns
+     - 0.749 to 0.757 ns
+   * - Static IR drop, lane + top
+     - 2.0% + 1.0%
+     - 0.088% + 0.269%
+     - 0.122% + 0.203%
+   * - Unit power at 138.9 MHz, typical
+     - recorded
+     - 253.14 mW (lane 61.26)
+     - 228.90 mW (lane 55.22)
+   * - Lane start utilization
+     - 62% +- 2, at most 62.5%
+     - 62.0%
+     - 62.48%
+   * - Die area
+     - within the frozen outline
+     - 4.94 mm2
+     - 4.445 mm2 (frozen in 4.0)
+   * - Top ports
+     - as the 1.1 abstract
+     - equal
+     - names, edges and order equal; own 4.0 abstract
+   * - Function
+     - locked testbench, throughput 2.0
+     - latency 30, 2.000
+     - latency 23, 2.000
+   * - Scan
+     - 18 chains, every flop
+     - 9,809 flops
+     - 7,494 flops
+   * - Spares within 150 um, lane / top
+     - 150 um
+     - 139.8 / 133.8 um
+     - 139.0 / 146.8 um
+   * - Antennas across the lane edge
+     - ratio up to 220
+     - no marker
+     - no marker
+   * - 125 MHz grade, setup lane / top / flat
+     - 8.0 ns
+     - +0.953 / +1.410 / +0.953 ns
+     - +0.873 / +2.090 / +0.873 ns
+   * - 125 MHz grade, unit power
+     - at most 240 mW
+     - 227.83 mW
+     - 206.10 mW
+   * - 125 MHz grade, sign-off
+     -
+     - lane 30 passed
+     - lane 29 passed, ``sdc`` open (below)
 
 Release 3.0
 -----------

@@ -8,28 +8,27 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-The hand-off is release 4.0. For the two-stage unit it is the layout of
-release 3.0, the unit of release 2.1 closed at 7.2 ns (138.9 MHz), whose one
-layout also serves a 125 MHz grade with the 8.0 ns constraints (section
-"Hand-off" below). Release 4.0 adds the one-stage unit on a smaller outline
-(section "One-stage unit"). Its ports, registers, function,
-latency, budgets, pins and outline are those of release 1.1, so the chip's
-floorplan does not change. ``make check-ports`` compares every pin's layer,
-shape and place and the outline with the 1.1 abstract and finds them equal.
-The cells, their places, the clock tree and the wiring are new, and so are
-the lanes' layouts: each inverse-table bank is clocked ahead of its capture
+The hand-off is release 4.1, which implements interface revision 3 in both
+products (section "Revision 3" below). Only the top was laid out again, inside
+its outline and with its pins, lane placements, grid and clock structure, so
+the chip's floorplan does not change. ``make check-ports`` compares every
+pin's layer, shape and place and the outline with the 1.1 abstract (the
+one-stage unit: with its own 4.0 abstract) and finds them equal. The lanes
+are those of release 4.0, byte for byte. The two-stage lanes are the lanes of
+release 3.0, whose inverse-table banks are clocked ahead of their capture
 flops, so the clock skew over both levels is larger than in 2.1 (Glaslyn-BDU
-plan, section "Clocking").
+plan, section "Clocking"). Each product is closed at 7.2 ns (138.9 MHz), and
+its one layout also serves a 125 MHz grade with the 8.0 ns constraints
+(section "Hand-off" below). The README gives the figures of release 4.1 for
+both products, with their runs, in one table.
 
-Every figure names the run that gave it, by its name in the run table. The
-figures of the table below come from the run ``release-3.0b`` (run record
-"Release run of 3.0"), in which ``make release`` rebuilt both levels, signed
-them off at the release bars, built the hand-off, budgets and scan
-description included, and timed the same layout at 8.0 ns. Unless another
-run is named, every other figure in these notes comes from the release run
-``release-1.0`` (run record "Release run of 1.0") and is of the 1.0 top.
-The table shows how far 2.0, 2.1 and 3.0 moved each. The releases up to 2.1 run ``clk`` at 8.0 ns; the 3.0 column
-gives 7.2 ns first and the 125 MHz grade after it.
+The table below shows how the two-stage unit's main figures moved up to
+release 3.0, from the release run of each (run records "Release run of 1.0"
+and "Release run of 3.0"); doc/history.rst gives each release in full.
+Unless another run is named, every other figure in these notes comes from
+the release run ``release-1.0`` and is of the 1.0 top. The releases up to
+2.1 run ``clk`` at 8.0 ns; the 3.0 column gives 7.2 ns first and the 125 MHz
+grade after it.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +158,8 @@ same RTL with one correction stage per lane (Glaslyn-BDU plan, section
 "One-stage unit"). It keeps the two-stage unit's function but for the
 latency of 23 cycles and the accuracy in runs/model_accuracy.txt, its ports,
 registers, clocks, modes and budgets, and the pins' names, edges and order.
-Its outline is smaller, so pin positions differ, and in the one-stage unit
-the tables stay refused for 24 ``clk`` cycles after the unit goes idle
-(Glaslyn-BDU interface, section "Responses").
+Its outline is smaller, so pin positions differ. The README gives both
+outlines and every figure of both products.
 
 Both products use the cell names ``bdu_top`` and ``bdu_lane`` in their
 views, so a chip library holds one product or the other, never both. Each
@@ -174,74 +172,51 @@ product and the commit.
    * - Product
      - Hand-off folder
      - Sign-off runs
-     - Outline
+     - Pins
    * - two-stage unit
      - ``build/handoff/``
      - ``bdu_lane``, ``bdu_top``
-     - 2,565.60 x 1,924.02 um, pins of the 1.1 abstract
+     - the 1.1 abstract
    * - one-stage unit (``make STAGES=1``)
      - ``build/s1/handoff/``
      - ``bdu_lane_s1``, ``bdu_top_s1``
-     - 2,434.56 x 1,825.74 um, pins of its own 4.0 abstract
+     - its own 4.0 abstract
 
 The constraint files are the same for both products and are copied into
 each hand-off. Each product's 7.2 ns grade takes ``bdu_top_func.sdc`` and
 its 125 MHz grade ``bdu_top_func_8.0ns.sdc``, with ``bdu_top_shift.sdc`` for
 the shift mode in both. The budgets, clock latencies and scan description in
-each folder are that product's own. The one-stage unit's 7,494 scan flops
-stand on the same 18 chains, which are shorter.
+each folder are that product's own. The one-stage unit's chains are shorter.
 
-Both products were signed off in the run ``record-4.0-s1`` and the release
-runs; the table gives the one-stage unit beside the two-stage unit of 3.0.
+Revision 3
+----------
+
+Release 4.1 adds eight read-only counters of flagged rays by sensor tile at
+0x00020 to 0x0003C, reads ID 0x42445503, and refuses table accesses in both
+products for 24 ``clk`` cycles after ``run`` was last set or a ray was last
+in the unit (Glaslyn-BDU interface, sections "Registers" and "Revisions").
+Software that loads tables after clearing ``run`` waits for STATUS idle and
+24 ``clk`` cycles more, or repeats an access that got ERROR. The bound
+assumes ``hclk`` at 20 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Two-stage unit (``release-3.0b``)
-     - One-stage unit (``record-4.0-s1``)
-   * - sign-off setup and hold slack of the lane, func
-     - +0.153 ns, +0.087 ns
-     - +0.073 ns, +0.078 ns
-   * - sign-off setup and hold slack of the top, func
-     - +0.610 ns, +0.073 ns
-     - +1.290 ns, +0.073 ns
-   * - flat timing, func, setup slow and hold fast
-     - +0.153 ns, +0.059 ns
-     - +0.073 ns, +0.016 ns
-   * - flat timing, shift, setup slow and hold fast
-     - +3.099 ns, +0.059 ns
-     - +1.493 ns, +0.016 ns
-   * - clock insertion and skew over both levels
-     - 2.262 ns, 0.590/0.246 ns
-     - 2.016 ns, 0.469/0.192 ns
-   * - top to lane clock pin, slow corner
-     - 0.854 to 0.858 ns
-     - 0.749 to 0.757 ns
-   * - static IR drop, lane and top, 138.9 MHz currents
-     - 0.088% + 0.269%
-     - 0.122% + 0.203%
-   * - power on the workload, typical corner, 138.9 MHz
-     - 253.14 mW (lane 61.26 mW)
-     - 228.90 mW (lane 55.22 mW)
-   * - scan flops on the 18 chains
-     - 9,809
-     - 7,494
-   * - 125 MHz grade, setup slow of the lane, the top and flat
-     - +0.953 ns, +1.410 ns, +0.953 ns
-     - +0.873 ns, +2.090 ns, +0.873 ns
-   * - 125 MHz grade, unit power, typical corner
-     - 227.83 mW
-     - 206.10 mW
+   * - View
+     - Release 4.1 against 4.0
+   * - ``bdu_lane.gds``, ``bdu_lane.lef``, ``bdu_lane_{slow,typ,fast}.lib``,
+       the lane's netlist, SPEF and port budgets
+     - equal byte for byte, in both products
+   * - ``bdu_top.gds``, ``bdu_top.lef``,
+       ``bdu_top_{func,shift}_{slow,typ,fast}.lib``, the top's netlist,
+       SPEF, port budgets, clock latencies and scan description
+     - new; the abstract's pins and outline are unchanged
+   * - constraints
+     - equal, but for the flow's own exceptions, which are not handed off
 
-The one-stage unit's grade runs fail sign-off's period item, because its
-locked limits give 7.2 ns as the longest ``clk`` period; the row stands in
-signoff/pending and every other check of those runs passed.
-
-The least hold slack of the one-stage unit in flat timing, +0.016 ns at the
-fast corner, is on ``scan_in[16]`` into the first flop of the top's
-``clk`` chain, whose input budget has no minimum delay. The chip must not
-drive ``scan_in`` sooner after the clock than the budget's 0.0 ns allows.
+The new flops sit on the top's ``clk`` chain 16, which grows by 261 flops
+in the two-stage unit (the counters and the refusal hold) and by 256 in the
+one-stage unit, and becomes the unit's longest chain (section "Test").
 
 Pins and routing over the block
 -------------------------------
