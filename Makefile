@@ -26,6 +26,13 @@ BUILD          := build/s1
 else
 $(error STAGES is 1 or 2, not $(STAGES))
 endif
+# SIGN-OFF CORES
+# Each sign-off run is held to three cores. Both products of make release and
+# make signoff run side by side, and with every core to each run their
+# simulator builds once ran the machine out of memory (run release-4.1a).
+SIGNOFF_CORES ?= 3
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES)
+
 LANE_NAME := bdu_lane$(PRODUCT_SUFFIX)
 TOP_NAME  := bdu_top$(PRODUCT_SUFFIX)
 PRODUCTS  := 2 1
@@ -95,10 +102,10 @@ equiv-top-layout: $(TOP_LAST_DB)
 test: test-lane test-top test-model
 
 test-lane:
-	signoff run signoff/$(LANE_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test/bdu_lane
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test/bdu_lane
 
 test-top:
-	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test/bdu_top
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_test/bdu_top
 
 test-model:
 	python3 model/selftest.py
@@ -117,10 +124,10 @@ check-currents:
 
 # CONSTRAINTS ON THE PLACED LAYOUT
 early-lane-layout: $(LANE_DIR)/pnr/6_place.odb
-	signoff run signoff/$(LANE_NAME).toml --early $(LANE_DIR)/pnr/6_place.def --out $(BUILD)/signoff_early/bdu_lane_layout
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml --early $(LANE_DIR)/pnr/6_place.def --out $(BUILD)/signoff_early/bdu_lane_layout
 
 early-top-layout: $(TOP_DIR)/pnr/4_place.odb
-	signoff run signoff/$(TOP_NAME).toml --early $(TOP_DIR)/pnr/4_place.def --out $(BUILD)/signoff_early/bdu_top_layout
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --early $(TOP_DIR)/pnr/4_place.def --out $(BUILD)/signoff_early/bdu_top_layout
 
 # ROUTED LAYOUT
 # Router violations and negative slack of the flow's own timing fail unless signoff/pending lists them.
@@ -209,9 +216,9 @@ signoff:
 signoff-product:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane abstract-lane || status=1; \
-	signoff run signoff/$(LANE_NAME).toml $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml $(SIGNOFF_FLAGS) --out $(LANE_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory synth-top gds-top || status=1; \
-	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
@@ -238,8 +245,8 @@ $(BUILD)/designs/%_8.0ns.json: designs/%.json flow/grade_design.py
 
 grade-8.0ns: $(GRADE_DESIGNS)
 	@status=0; \
-	signoff run signoff/$(LANE_NAME).toml -D grade=8.0ns $(GRADE_FLAGS) --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
-	signoff run signoff/$(TOP_NAME).toml -D grade=8.0ns --only $(GRADE_TOP_CHECKS) --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml -D grade=8.0ns $(GRADE_FLAGS) --out $(GRADE_SIGNOFF)/bdu_lane || status=1; \
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml -D grade=8.0ns --only $(GRADE_TOP_CHECKS) --out $(GRADE_SIGNOFF)/bdu_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing-top FLAT_DIR=$(BUILD)/bdu_top/flat_8.0ns \
 	  FLAT_CASES="func_8.0ns_slow func_8.0ns_fast" || status=1; \
 	exit $$status
@@ -251,9 +258,9 @@ release:
 
 # CONSTRAINTS BEFORE LAYOUT
 early-lane: $(LANE_NETLIST)
-	signoff run signoff/$(LANE_NAME).toml --early $(LANE_NETLIST) --out $(BUILD)/signoff_early/bdu_lane
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml --early $(LANE_NETLIST) --out $(BUILD)/signoff_early/bdu_lane
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/$(TOP_NAME).toml --early $(TOP_NETLIST) --out $(BUILD)/signoff_early/bdu_top
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --early $(TOP_NETLIST) --out $(BUILD)/signoff_early/bdu_top
 
 .PHONY: grade-8.0ns release signoff-product check-spares-lane check-spares-top check-route-lane check-route-top signoff check-currents all synth-lane synth-top equiv-lane equiv-top equiv-lane-layout equiv-top-layout early-lane-layout early-top-layout ci test test-lane test-top test-model early-lane early-top

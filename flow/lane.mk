@@ -93,10 +93,10 @@ check-floorplan-lane: $(LANE_PNR)/6_place.odb
 
 # SIGN-OFF
 signoff-lane: $(LANE_PNR)/final.gds abstract-lane
-	signoff run signoff/$(LANE_NAME).toml --out $(BUILD)/signoff/bdu_lane
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml --out $(BUILD)/signoff/bdu_lane
 
 signoff-timing-lane: $(LANE_PNR)/final.odb
-	signoff run signoff/$(LANE_NAME).toml --only slack,electrical --out $(BUILD)/signoff/lane_timing
+	$(SIGNOFF_RUN) signoff/$(LANE_NAME).toml --only slack,electrical --out $(BUILD)/signoff/lane_timing
 
 .PHONY: floorplan-lane macros-lane pins-lane scan-lane power-lane place-lane cts-lane grt-lane route-lane \
   eco-lane final-lane gds-lane abstract-lane picture-lane check-floorplan-lane signoff-lane signoff-timing-lane
