@@ -142,3 +142,6 @@ s1-lane-grade-41,2026-12-24,lane_s1,signoff,16817,,,,,,,signoff run signoff/bdu_
 record-4.1,2026-12-24,top,signoff,2980,98148,1.025,0.000,0.093,0,0,signoff run --record of both tops of revision 3 (runs/signoff.csv rows of bdu_top and bdu_top_s1) with the lanes of 4.0: two-stage setup +1.025 hold +0.093 ns power 255.30 mW; one-stage 2968 cells setup +0.800 hold +0.095 ns power 231.02 mW; 29 checks passed at each top and levels failed because the lanes' sign-off reports came before the top RTL changed (the release run signs the lanes off again first)
 lanefn-41,2026-12-24,lane,function,,,,,,,,signoff run --only lock design bench coverage mutants of bdu_lane and bdu_lane_s1 with the revision 3 testbench and top RTL: 5 passed at each
 ci41a,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of ca48f96 with an empty HOME and the two products side by side: ci 44 passed and 0 failed in 1139 s (19 min; 33 min in 4.0 with the products one after the other beside release runs)
+ci41b,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of c91a867 beside release-4.1a and signoff-4.1a (six product runs on 15 cores): ci 43 passed and 1 failed in 1778 s; test-top (two-stage) lost its bench and mutant builds to the out-of-memory killer (cc1plus killed)
+release-4.1a,2026-12-24,both,signoff,,,,,,,,make release in a fresh clone of c91a867 from 07:25 beside signoff-4.1a and ci41b: bdu_lane_s1 SIGNOFF FAIL on coverage after the out-of-memory killer stopped a simulator build (sign-off runs then took every core each); stopped at 08:03 with the other runs; no verdict
+signoff-4.1a,2026-12-24,both,signoff,,,,,,,,make signoff in a second fresh clone of c91a867 from 07:25: stopped at 08:03 with release-4.1a, in the lanes' extra DRC; no verdict
