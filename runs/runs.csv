@@ -145,3 +145,4 @@ ci41a,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of ca48f96 with an empt
 ci41b,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of c91a867 beside release-4.1a and signoff-4.1a (six product runs on 15 cores): ci 43 passed and 1 failed in 1778 s; test-top (two-stage) lost its bench and mutant builds to the out-of-memory killer (cc1plus killed)
 release-4.1a,2026-12-24,both,signoff,,,,,,,,make release in a fresh clone of c91a867 from 07:25 beside signoff-4.1a and ci41b: bdu_lane_s1 SIGNOFF FAIL on coverage after the out-of-memory killer stopped a simulator build (sign-off runs then took every core each); stopped at 08:03 with the other runs; no verdict
 signoff-4.1a,2026-12-24,both,signoff,,,,,,,,make signoff in a second fresh clone of c91a867 from 07:25: stopped at 08:03 with release-4.1a, in the lanes' extra DRC; no verdict
+ci41c,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of de25cb4 (release 4.1) with an empty HOME beside release-4.1 and signoff-4.1: ci 44 passed and 0 failed in 2553 s (43 min under that load; 19 min alone in ci41a)
