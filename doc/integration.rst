@@ -535,20 +535,22 @@ flow").
    * - Chains
      - Clock
      - Flops each
-   * - ``4L`` and ``4L+2`` of lane L
+   * - ``4L`` to ``4L+2`` of lane L
      - ``clk``
-     - 539
-   * - ``4L+1`` and ``4L+3`` of lane L
+     - 571
+   * - ``4L+3`` of lane L
      - ``clk``
-     - 540
+     - 572
    * - 16, top
      - ``clk``
-     - 526
+     - 787
    * - 17, top
      - ``hclk``
      - 143
 
-All 9,301 flops are on a chain. The scan description lists every chain
+The table gives the two-stage unit of ``release-4.1``; the one-stage lane's
+chains hold 426 and 427 flops. In ``release-4.1`` all 10,070 flops of the
+two-stage unit and all 7,750 of the one-stage unit are on a chain. The scan description lists every chain
 with its ports, clock, length and polarity (all in phase) and its flops in
 shift order from ``scan_in``, with the shift settings taken from the shift
 constraints. ``make scan-description`` traces it from the routed netlists
