@@ -146,5 +146,5 @@ ci41b,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of c91a867 beside relea
 release-4.1a,2026-12-24,both,signoff,,,,,,,,make release in a fresh clone of c91a867 from 07:25 beside signoff-4.1a and ci41b: bdu_lane_s1 SIGNOFF FAIL on coverage after the out-of-memory killer stopped a simulator build (sign-off runs then took every core each); stopped at 08:03 with the other runs; no verdict
 signoff-4.1a,2026-12-24,both,signoff,,,,,,,,make signoff in a second fresh clone of c91a867 from 07:25: stopped at 08:03 with release-4.1a, in the lanes' extra DRC; no verdict
 ci41c,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of de25cb4 (release 4.1) with an empty HOME beside release-4.1 and signoff-4.1: ci 44 passed and 0 failed in 2553 s (43 min under that load; 19 min alone in ci41a)
-release-4.1,2026-12-24,both,signoff,2980,98148,1.025,0.000,0.093,0,0,make release in a fresh clone of de25cb4 with an empty build folder and HOME from 08:46 both products side by side: SIGNOFF PASS bdu_lane 30 bdu_top 31 bdu_lane_s1 30 bdu_top_s1 31 at the release bars; every check of ours passed; lanes' GDS and views equal 4.0; grade bdu_lane-8.0ns and bdu_lane_s1-8.0ns passed (30) and bdu_top_s1-8.0ns 8 checks passed (unit 208.01 mW); the two-stage top grade had not ended at the stop
-signoff-4.1,2026-12-24,both,signoff,2980,98148,1.025,0.000,0.093,0,0,make signoff in a second fresh clone of de25cb4 from 08:46: the same four SIGNOFF PASS verdicts figures and GDS bytes with the lanes' extra DRC rules; one-stage grade as release-4.1; the two-stage grade was still running at the stop
+release-4.1,2026-12-24,both,signoff,2980,98148,1.025,0.000,0.093,0,0,make release in a fresh clone of de25cb4 with an empty build folder and HOME from 08:46 both products side by side: SIGNOFF PASS bdu_lane 30 bdu_top 31 bdu_lane_s1 30 bdu_top_s1 31 at the release bars; every check of ours passed; lanes' GDS and views equal 4.0; grade bdu_lane-8.0ns and bdu_lane_s1-8.0ns passed (30) and bdu_top_s1-8.0ns and bdu_top-8.0ns 8 checks passed each (unit 208.01 and 229.77 mW); exit 0 after 10974 s
+signoff-4.1,2026-12-24,both,signoff,2980,98148,1.025,0.000,0.093,0,0,make signoff in a second fresh clone of de25cb4 from 08:46: the same four SIGNOFF PASS verdicts figures and GDS bytes with the lanes' extra DRC rules; grades as release-4.1; exit 0 after 11827 s

@@ -30,7 +30,7 @@ products: eight counters of flagged rays by sensor tile, ID 0x42445503, and
 the refusal of table accesses for 24 `clk` cycles after `run` was last set
 or a ray was last in the unit (doc/interface.rst, "Revisions"). Only the
 top was laid out again, inside its frozen outline; the lanes are those of
-4.0, byte for byte. `make release` (run `release-4.1`) and `make signoff` (`signoff-4.1`, with the kit's extra DRC rules on the lanes) ran side by side in fresh clones with empty build folders and HOME and gave `SIGNOFF PASS` at 7.2 ns for all four levels with the same figures and GDS bytes; at the session's end the two-stage grade's top run had not ended (runs/tile_counters.rst). Setup is timed at the slow corner
+4.0, byte for byte. `make release` (run `release-4.1`) and `make signoff` (`signoff-4.1`, with the kit's extra DRC rules on the lanes) ran side by side in fresh clones with empty build folders and HOME and gave `SIGNOFF PASS` at 7.2 ns for all four levels, both lanes' 125 MHz grade runs passing and both tops' grade runs passing their checks, with the same figures and GDS bytes, and ended with exit 0 (3 h 3 min and 3 h 17 min side by side). Setup is timed at the slow corner
 (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted
 parasitics and 5% OCV. The run record is runs/tile_counters.rst, and
 doc/history.rst keeps every earlier release in full.
@@ -55,9 +55,9 @@ doc/history.rst keeps every earlier release in full.
 | Scan | 18 chains, every flop | 10,070 flops (top `clk` chain 787) | 7,750 flops (top `clk` chain 787) |
 | Spares within 150 um, lane / top | 150 um | 139.8 / 134.5 um | 139.0 / 146.8 um |
 | Antennas across the lane edge | ratio up to 220 | no marker | no marker |
-| 125 MHz grade, setup lane / top / flat | 8.0 ns | lane +0.953 ns; top and flat not reached at stop | +0.873 / +1.600 / +0.873 ns |
-| 125 MHz grade, unit power | at most 240 mW | not reached at stop (lane 55.13 mW) | 208.01 mW |
-| 125 MHz grade, sign-off | lane passes, top's checks pass | lane 30 passed; top run not reached at stop | lane 30 passed, top 8 checks passed |
+| 125 MHz grade, setup lane / top / flat | 8.0 ns | +0.953 / +1.825 / +0.953 ns | +0.873 / +1.600 / +0.873 ns |
+| 125 MHz grade, unit power | at most 240 mW | 229.77 mW | 208.01 mW |
+| 125 MHz grade, sign-off | lane passes, top's checks pass | lane 30 passed, top 8 checks passed | lane 30 passed, top 8 checks passed |
 
 ## Closed in 4.1
 
@@ -83,7 +83,7 @@ doc/history.rst keeps every earlier release in full.
 
 ## Open
 
-- The two-stage unit's 125 MHz grade: `bdu_lane-8.0ns` passed (30) in `release-4.1`, but its top run, flat timing and unit power had not ended when the session did, in either run.
+- `make release` and `make signoff` together took over three hours on this machine with both products side by side.
 - The refusal hold's 24 cycles rest on `hclk` at 20 ns; software that loads
   tables after clearing `run` waits 24 `clk` cycles after STATUS reads idle,
   or repeats an access that got ERROR (doc/interface.rst, "Responses").
