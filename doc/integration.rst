@@ -550,8 +550,8 @@ flow").
 
 The table gives the two-stage unit of ``release-4.1``; the one-stage lane's
 chains hold 426 and 427 flops. In ``release-4.1`` all 10,070 flops of the
-two-stage unit and all 7,750 of the one-stage unit are on a chain. The scan description lists every chain
-with its ports, clock, length and polarity (all in phase) and its flops in
+two-stage unit and all 7,750 of the one-stage unit are on a chain. The scan
+description lists every chain with its ports, clock, length and polarity (all in phase) and its flops in
 shift order from ``scan_in``, with the shift settings taken from the shift
 constraints. ``make scan-description`` traces it from the routed netlists
 that ``make scan-shift`` simulates, and ``make check-scan-description``

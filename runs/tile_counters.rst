@@ -117,13 +117,13 @@ each sign-off run every core, and the out-of-memory killer stopped
 simulator builds in the one-stage lane's coverage and in ``ci41b``; those
 runs were stopped and gave no verdict.
 
-Both runs ended with exit 0, ``release-4.1`` after 10,974 s and ``signoff-4.1``
-after 11,827 s. The GDS bytes of both lanes equal release 4.0's (two-stage
-0036931c..., one-stage 5f574e2d...), and so do the lanes' abstracts, timing
-views, netlists, budgets and constraints in both hand-offs; the lanes' SPEF
-differs only in its ``*DATE`` line. The tops' GDS are c51fb6ec...
-(two-stage) and 7bbf2880... (one-stage). Both hand-off manifests name
-de25cb4 and a clean tree.
+Both runs ended with exit 0, ``release-4.1`` after 10,974 s and
+``signoff-4.1`` after 11,827 s. The GDS bytes of both lanes equal release
+4.0's (two-stage 0036931c..., one-stage 5f574e2d...), and so do the lanes'
+abstracts, timing views, netlists, budgets and constraints in both hand-offs;
+the lanes' SPEF differs only in its ``*DATE`` line. The tops' GDS are
+c51fb6ec... (two-stage) and 7bbf2880... (one-stage). Both hand-off manifests
+name de25cb4 and a clean tree.
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +137,16 @@ de25cb4 and a clean tree.
        products (floorplan, spine report, spares, scan shift with 18 chains,
        four-state runs at RTL and gates, flat timing, clock check, currents,
        the stricter antenna run with no marker, hand-off, ports against the
-       1.1 and the one-stage 4.0 abstracts); grade: ``bdu_lane-8.0ns`` and ``bdu_lane_s1-8.0ns`` SIGNOFF PASS (30 each), ``bdu_top_s1-8.0ns`` 8 checks passed, one-stage flat +0.873 / +1.600 / +0.873 ns, unit 208.01 mW; ``bdu_top-8.0ns`` 8 checks passed, two-stage flat +0.953 ns, unit 229.77 mW
+       1.1 and the one-stage 4.0 abstracts); grade: ``bdu_lane-8.0ns``
+       and ``bdu_lane_s1-8.0ns`` SIGNOFF PASS (30 each),
+       ``bdu_top_s1-8.0ns`` 8 checks passed, one-stage setup lane / top
+       / flat +0.873 / +1.600 / +0.873 ns, unit 208.01 mW;
+       ``bdu_top-8.0ns`` 8 checks passed, two-stage setup lane / top /
+       flat +0.953 / +1.825 / +0.953 ns, unit 229.77 mW
    * - ``signoff-4.1``
      - ``SIGNOFF PASS`` for all four levels, the lanes with the kit's extra
-       DRC rules, with the figures of ``release-4.1``; the grade as in ``release-4.1``
+       DRC rules, with the figures of ``release-4.1``; the grade as in
+       ``release-4.1``
    * - ``ci41c``
      - 44 passed, 0 failed, 2,553 s beside the two runs
 
@@ -207,6 +213,11 @@ testbench's workload at the typical corner.
      - +1.689, +0.087
      - +1.493, +0.016
      - +1.732, +0.095
+   * - top to lane clock pin, slow
+     - 0.854 to 0.858
+     - 0.842 to 0.849
+     - 0.749 to 0.757
+     - 0.733 to 0.738
    * - insertion, skew slow / fast
      - 2.262, 0.590 / 0.246
      - 2.252, 0.592 / 0.249
@@ -249,7 +260,8 @@ between the lanes and the spine.
 What failed or went unchecked
 -----------------------------
 
-- Both grades met the 240 mW goal (229.77 and 208.01 mW).
+- The first release attempt (``release-4.1a``, ``signoff-4.1a``) and its CI
+  (``ci41b``) failed on the out-of-memory killer and gave no verdict.
 - ``make release`` and ``make signoff`` were started together, but not at
   the beginning of the session, because the change was made in it, and the
   first attempt ran out of memory.
@@ -259,5 +271,6 @@ What failed or went unchecked
   counting.
 - The five control mutant survivors of 4.0 stand in both products, for the
   reasons in runs/mutants.rst.
-- The top-to-lane clock pin arrival was not read again for 4.1; the lanes'
-  clock pins and the top's trunk structure are those of 4.0.
+- The layout's input-hold margin of 0.1 ns is a fixed figure that stands
+  for the spread between the layout's and flat timing's clock reference,
+  not a reference computed as flat timing computes it.

@@ -27,13 +27,19 @@ with flag counters for each sensor tile. The one-stage unit, built with
 
 Release 4.1 is commit de25cb4. It implements interface revision 3 in both
 products: eight counters of flagged rays by sensor tile, ID 0x42445503, and
-the refusal of table accesses for 24 `clk` cycles after `run` was last set
-or a ray was last in the unit (doc/interface.rst, "Revisions"). Only the
-top was laid out again, inside its frozen outline; the lanes are those of
-4.0, byte for byte. `make release` (run `release-4.1`) and `make signoff` (`signoff-4.1`, with the kit's extra DRC rules on the lanes) ran side by side in fresh clones with empty build folders and HOME and gave `SIGNOFF PASS` at 7.2 ns for all four levels, both lanes' 125 MHz grade runs passing and both tops' grade runs passing their checks, with the same figures and GDS bytes, and ended with exit 0 (3 h 3 min and 3 h 17 min side by side). Setup is timed at the slow corner
-(1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted
-parasitics and 5% OCV. The run record is runs/tile_counters.rst, and
-doc/history.rst keeps every earlier release in full.
+the refusal of table accesses for 24 `clk` cycles after `run` was last set or
+a ray was last in the unit (doc/interface.rst, "Revisions"). Only the top was
+laid out again, inside its frozen outline; the lanes are those of 4.0, byte
+for byte. `make release` (run `release-4.1`) and `make signoff`
+(`signoff-4.1`, with the kit's extra DRC rules on the lanes) ran side by side
+in fresh clones with empty build folders and HOME and gave `SIGNOFF PASS` at
+7.2 ns for all four levels, both lanes' 125 MHz grade runs passing and both
+tops' grade runs passing their checks, with the same figures and GDS bytes,
+and ended with exit 0 (3 h 3 min and 3 h 17 min side by side). Setup is timed
+at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40
+C), with extracted parasitics and 5% OCV. The run record is
+runs/tile_counters.rst, and doc/history.rst keeps every earlier release in
+full.
 
 | Target | Limit | Two-stage unit | One-stage unit |
 |---|---|---|---|
@@ -42,14 +48,17 @@ doc/history.rst keeps every earlier release in full.
 | `clk` setup, lane / top / flat | 7.2 ns, 0.24 ns uncertainty | +0.153 / +1.025 / +0.153 ns | +0.073 / +0.800 / +0.073 ns |
 | `clk` hold, lane / top / flat | 0.05 ns uncertainty | +0.087 / +0.093 / +0.087 ns | +0.078 / +0.095 / +0.078 ns |
 | Scan shift mode, flat setup / hold | 40 ns | +1.689 / +0.087 ns | +1.732 / +0.095 ns |
+| `hclk`, port budgets | 20.0 ns; in 3.2, out 4.0, AHB-Lite 9.0 ns | met | met |
 | Insertion | 5.1 ns | 2.252 ns | 1.895 ns |
 | Skew over both levels, slow / fast | 0.7 ns (0.6 kept by the plan) | 0.592 / 0.249 ns | 0.364 / 0.145 ns |
 | Bank lead, least with derate / largest without | at least 0.09 / at most 0.6 ns (0.5 kept) | 0.251 / 0.584 ns | 0.194 / 0.313 ns |
+| Top to lane clock pin, slow | 1.8 ns | 0.842 to 0.849 ns | 0.733 to 0.738 ns |
 | Static IR drop, lane + top | 2.0% + 1.0% | 0.088% + 0.181% | 0.122% + 0.202% |
 | Unit power at 138.9 MHz, typical | recorded | 255.30 mW (lane 61.26, top's own 10.25) | 231.02 mW (lane 55.22, top's own 10.13) |
 | Outline | frozen | lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um | lane 1,106.40 x 895.86 um, top 2,434.56 x 1,825.74 um |
 | Top cells, flops, cell area | | 2,980, 930, 98,148 um2 | 2,968, 930, 96,766 um2 |
 | Spine utilization at placement | | 20.28% | 20.97% |
+| Top ports | as the 1.1 abstract | equal | names, edges and order equal; own 4.0 abstract |
 | Lane GDS | that of 4.0 | sha256 0036931c..., equal | sha256 5f574e2d..., equal |
 | Function | testbench, throughput 2.0 | latency 30, 2.000 | latency 23, 2.000 |
 | Scan | 18 chains, every flop | 10,070 flops (top `clk` chain 787) | 7,750 flops (top `clk` chain 787) |
@@ -70,7 +79,8 @@ doc/history.rst keeps every earlier release in full.
   one-stage unit did against the interface's reset rule.
 - Mutant 27 of the one-stage top's draw is caught by the testbench, through
   a range group of rays that reach each term of the range flag alone.
-- The one-stage unit's flat hold on `scan_in[16]` (+0.016 ns; now +0.078 ns in 4.0):
+- The one-stage unit's flat hold on `scan_in[16]` (+0.016 ns in 4.0; the
+  unit's least flat hold is now +0.078 ns):
   the layout repairs hold at the `clk` inputs 0.1 ns beyond the budget,
   against the spread between its clock reference and flat timing's.
 - The one-stage lock gives 8.0 ns as the longest `clk` period, so both
@@ -83,7 +93,8 @@ doc/history.rst keeps every earlier release in full.
 
 ## Open
 
-- `make release` and `make signoff` together took over three hours on this machine with both products side by side.
+- `make release` and `make signoff` together took over three hours on this
+  machine with both products side by side.
 - The refusal hold's 24 cycles rest on `hclk` at 20 ns; software that loads
   tables after clearing `run` waits 24 `clk` cycles after STATUS reads idle,
   or repeats an access that got ERROR (doc/interface.rst, "Responses").
