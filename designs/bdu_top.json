@@ -63,7 +63,7 @@
       "+test=rst_main +seed=1",
       "+test=rst_main +seed=2",
       "+test=rst_fabric",
-      "+test=rst_pulse",
+      "+test=rst_pulse,status_reset",
       "+test=run_mid",
       "+test=pair_err",
       "+test=gaps,tile_counts",
