@@ -616,7 +616,9 @@ A main reset clears the request at once through ``main_rst_h_n``. The slave
 never reads the request flop. It reads a shadow copy instead, which is
 cleared synchronously while ``main_ready_h`` is low. A waiting access ends
 with ERROR when ``main_ready_h`` falls (a waiting STATUS read ends with OKAY
-and 0x00000003), or with OKAY if its acknowledge arrives first. The main side
+and 0x00000003), or with OKAY if its acknowledge arrives first. When the
+synchronized acknowledge rises on the edge on which ``main_ready_h`` falls, the
+acknowledged response is returned as the main domain gave it. The main side
 resets its request synchronizer to 1 and takes a request only after it has
 seen the synchronized request low since its own reset ended, so an access
 that was given ERROR is never performed afterwards.

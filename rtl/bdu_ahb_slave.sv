@@ -95,7 +95,9 @@ module bdu_ahb_slave (
   assign handshake_free = !request_shadow && !acknowledge_sync;
   assign give_up_state  = pending_status ? SLAVE_DONE : SLAVE_ERROR;
   assign give_up_rdata  = pending_status ? STATUS_IN_RESET : '0;
-  assign read_word      = pending_write ? '0 : (response_data | {30'd0, pending_status && !main_ready_h, 1'b0});
+  // An acknowledged read returns the main domain's response as it stands. A
+  // main reset that the fabric sees in the same cycle adds nothing to it.
+  assign read_word      = pending_write ? '0 : response_data;
 
   // SLAVE STATE
   always_comb begin
