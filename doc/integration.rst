@@ -8,7 +8,7 @@ integration needs to place, power, clock, time and test it. Ports and
 registers are specified in "Glaslyn-BDU interface" and the floorplan in
 "Glaslyn-BDU floorplan".
 
-The hand-off is release 4.1, which implements interface revision 3 in both
+The hand-off is release 4.2, which implements interface revision 3 in both
 products (section "Revision 3" below). Only the top was laid out again, inside
 its outline and with its pins, lane placements, grid and clock structure, so
 the chip's floorplan does not change. ``make check-ports`` compares every
@@ -19,65 +19,14 @@ release 3.0, whose inverse-table banks are clocked ahead of their capture
 flops, so the clock skew over both levels is larger than in 2.1 (Glaslyn-BDU
 plan, section "Clocking"). Each product is closed at 7.2 ns (138.9 MHz), and
 its one layout also serves a 125 MHz grade with the 8.0 ns constraints
-(section "Hand-off" below). The README gives the figures of release 4.1 for
+(section "Hand-off" below). The README gives the figures of release 4.2 for
 both products, with their runs, in one table.
 
-The table below shows how the two-stage unit's main figures moved up to
-release 3.0, from the release run of each (run records "Release run of 1.0"
-and "Release run of 3.0"); doc/history.rst gives each release in full.
-Unless another run is named, every other figure in these notes comes from
-the release run ``release-1.0`` and is of the 1.0 top. The releases up to
-2.1 run ``clk`` at 8.0 ns; the 3.0 column gives 7.2 ns first and the 125 MHz
-grade after it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``release-1.1``
-     - ``release-2.0``
-     - ``release-2.1``
-     - ``release-3.0b``
-   * - sign-off setup and hold slack of the top, func
-     - +1.069 ns, +0.112 ns
-     - +1.395 ns, +0.070 ns
-     - +0.661 ns, +0.072 ns
-     - +0.610 ns, +0.073 ns; at 8.0 ns +1.410 ns, +0.073 ns
-   * - flat timing, func, setup slow and hold fast
-     - +0.633 ns, +0.082 ns
-     - +0.597 ns, +0.072 ns
-     - +0.563 ns, +0.072 ns
-     - +0.153 ns, +0.059 ns; at 8.0 ns +0.953 ns, +0.059 ns
-   * - flat timing, shift, setup slow and hold fast
-     - +4.047 ns, +0.098 ns
-     - +4.787 ns, +0.072 ns
-     - +3.504 ns, +0.072 ns
-     - +3.099 ns, +0.059 ns (both grades)
-   * - clock insertion and skew over both levels
-     - 2.427 ns, 0.228/0.097 ns
-     - 2.367 ns, 0.309/0.130 ns
-     - 2.141 ns, 0.200/0.088 ns
-     - 2.262 ns, 0.590/0.246 ns
-   * - top to lane clock pin, slow corner
-     - 0.813 to 0.814 ns (``release-1.0``)
-     - 0.823 to 0.829 ns
-     - 0.853 to 0.864 ns
-     - 0.854 to 0.858 ns
-   * - static IR drop, lane and top
-     - 0.065% + 0.233%
-     - 0.073% + 0.268%
-     - 0.074% + 0.711%
-     - 0.088% + 0.269% (138.9 MHz currents)
-   * - power on the workload, typical corner
-     - 258.37 mW
-     - 228.14 mW
-     - 226.77 mW
-     - 253.14 mW at 138.9 MHz, 227.83 mW at 125 MHz
-   * - scan flops on the 18 chains
-     - 9,301
-     - 9,841
-     - 9,809
-     - 9,809
+Each earlier release and its figures are given in "Release history". Unless
+another run is named, the figures of these notes come from the release run
+``release-1.0`` and are of the 1.0 top. The clock and budget figures of the
+release that is handed over are those of its own hand-off (sections
+"Clocks" and "Port budgets").
 
 Hand-off
 --------
@@ -191,19 +140,22 @@ each folder are that product's own. The one-stage unit's chains are shorter.
 Revision 3
 ----------
 
-Release 4.1 adds eight read-only counters of flagged rays by sensor tile at
-0x00020 to 0x0003C, reads ID 0x42445503, and refuses table accesses in both
-products for 24 ``clk`` cycles after ``run`` was last set or a ray was last
-in the unit (Glaslyn-BDU interface, sections "Registers" and "Revisions").
-Software that loads tables after clearing ``run`` waits for STATUS idle and
-24 ``clk`` cycles more, or repeats an access that got ERROR. The bound
-assumes ``hclk`` at 20 ns.
+Revision 3, from release 4.1, adds eight read-only counters of flagged rays
+by sensor tile at 0x00020 to 0x0003C, reads ID 0x42445503, and refuses table
+accesses in both products for 24 ``clk`` cycles after ``run`` was last set
+or a ray was last in the unit (Glaslyn-BDU interface, sections "Registers"
+and "Revisions"). Software that loads tables after clearing ``run`` waits
+for STATUS idle and 24 ``clk`` cycles more, or repeats an access that got
+ERROR. The bound assumes ``hclk`` at 20 ns. In release 4.2 a STATUS read
+whose acknowledge meets a main reset ends with the acknowledged value or
+with 0x00000003, as the interface states (section "Responses"), where the
+top of release 4.1 could return 0x00000002.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 4.1 against 4.0
+     - Release 4.2 against 4.0
    * - ``bdu_lane.gds``, ``bdu_lane.lef``, ``bdu_lane_{slow,typ,fast}.lib``,
        the lane's netlist, SPEF and port budgets
      - equal byte for byte, in both products
@@ -326,60 +278,28 @@ pins and the top's own flops through a trunk and an H. ``hclk`` clocks only
 the AHB-Lite slave and the fabric side of the bridge in the spine. The two
 clocks are asynchronous.
 
-The insertion below runs from each clock port to every flop and SRAM clock
-pin of both levels, with extracted wires and without derate. The mean at
-the unit's own registers is the reference of every port budget.
+The insertion runs from each clock port to every flop and SRAM clock pin of
+both levels, with extracted wires and without derate. The mean at the unit's
+own registers is the reference of every port budget. Each product has its
+own clock tree, so each takes the figures of its own hand-off, which are
+written from its sign-off layout:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Sinks
-     - Earliest (ns)
-     - Latest (ns)
-     - Mean at the top's registers (ns)
-   * - ``clk``
-     - slow
-     - 9,182
-     - 2.199
-     - 2.427
-     - 2.356
-   * - ``clk``
-     - fast
-     - 9,182
-     - 0.924
-     - 1.021
-     - 1.002
-   * - ``hclk``
-     - slow
-     - 143
-     - 0.493
-     - 0.503
-     - 0.498
-   * - ``hclk``
-     - fast
-     - 143
-     - 0.204
-     - 0.210
-     - 0.208
-
-The ``clk`` figures are those of ``make clock-check-top`` in
-``release-1.0``. That check leaves ``hclk`` out, so the budget step measured
-both clocks again in the same way, and its ``clk`` figures equal the
-check's. The earliest ``clk`` sinks are SRAM clock pins of the lanes (mean
-2.246 ns slow, 0.949 ns fast), and the lanes' flops lie at a mean of
-2.310 ns and 0.986 ns. The skew over both levels is 0.228 ns at the slow
-corner and 0.097 ns at the fast one, against 0.7 ns, and each lane's clock
-pin is reached 0.813 to 0.814 ns after the ``clk`` pin (slow).
+- ``bdu_top_clock_latency_{slow,fast}.sdc`` give the earliest and latest
+  sink of each clock, and as comments the number of sinks and the range and
+  mean of each group (the top's registers, the lanes' flops and the lanes'
+  SRAM clock pins),
+- ``bdu_top_ports.tcl`` gives the mean at the top's registers of each mode,
+  corner and clock as ``bdu_top_reference_arrival``,
+- the flat clock report among the hand-off's reports gives the skew over
+  both levels, against 0.7 ns, and the arrival at each lane's clock pin.
 
 The chip root balances the unit against the link receiver and packer next
 door. For that it treats the unit's ``clk`` pin as a sink whose own
 insertion is the range above, which
 ``bdu_top_clock_latency_{slow,fast}.sdc`` states as ``set_clock_latency
--min`` and ``-max`` on the unit's clock pins. The insertion at the top's registers falls by
-1.35 ns from the slow to the fast corner, so a balance struck at one corner
-must be checked for hold at the other. A timing view that states the block's
+-min`` and ``-max`` on the unit's clock pins. The insertion at the top's
+registers is far shorter at the fast corner than at the slow one, so a
+balance struck at one corner must be checked for hold at the other. A timing view that states the block's
 clock tree paths already holds these figures, so the latency files serve the
 balancing only and must not be added to timing through such a view.
 
@@ -405,7 +325,7 @@ Port budgets
 ------------
 
 Every budget counts from the clock edge at the mean arrival of the unit's
-own registers (table above), as the unit's sign-off timed it. Every input,
+own registers (section "Clocks"), as the unit's sign-off timed it. Every input,
 the clocks included, is taken as driven by ``sg13g2_buf_4``, and every
 output drives 21 fF. The shift mode keeps every budget of the functional
 mode.
@@ -447,14 +367,18 @@ mode.
      -
 
 To place a budget against the edge at the unit's clock pin, the mean
-register arrival of the corner is added. Ingress data must therefore reach
-its pin by 3.2 + 2.356 = 5.556 ns after the ``clk`` edge at the pin (slow)
-and hold until 1.002 ns after it (fast). An output budget leaves the chip
-that much time from the pin to its capture flop, so the unit's own path
-ends 8.0 - 4.0 - 0.24 = 3.76 ns after the edge at its registers.
+register arrival of the corner, ``bdu_top_reference_arrival`` in the
+product's ``bdu_top_ports.tcl``, is added. Ingress data must therefore reach
+its pin 3.2 ns plus the slow corner's ``clk`` arrival after the ``clk`` edge
+at the pin, and hold until the fast corner's arrival after it. An output
+budget leaves the chip that much time from the pin to its capture flop, so
+the unit's own path ends T - 4.0 - 0.24 ns after the edge at its registers,
+where T is the ``clk`` period of the grade and 0.24 ns the setup
+uncertainty: 2.96 ns at 7.2 ns and 3.76 ns at 8.0 ns.
 
 ``rst_n`` is asynchronous and has no budget. The unit bounds its own path
-from the pin at 8.0 ns.
+from the pin to one ``clk`` period of the grade that it is timed at (7.2 ns or
+8.0 ns), without clock latency.
 
 The budgets are handed over as Tcl that a chip SDC can source:
 

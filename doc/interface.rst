@@ -1,7 +1,8 @@
 Glaslyn-BDU interface
 =====================
 
-``bdu_top`` takes two rays on every cycle of the 125 MHz main clock ``clk``,
+``bdu_top`` takes two rays on every cycle of the main clock ``clk``, at
+125 MHz (8.0 ns) or 138.9 MHz (7.2 ns) by grade,
 steers each ray to the lane of its sensor tile, and returns the water and bone
 path lengths in arrival order. Tables and status are reached over a 32-bit
 AHB-Lite slave on the 50 MHz fabric clock ``hclk``, which is asynchronous to
@@ -23,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 8.0 ns
+     - main clock, 8.0 ns (125 MHz grade) or 7.2 ns (138.9 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -185,7 +186,8 @@ Only 32-bit transfers are supported (``hsize`` = 3'b010, ``haddr[1:0]`` = 0).
    * - 0x00008
      - STATUS
      - RO
-     - bit 0 idle (no ray in the unit), bit 1 main domain in reset
+     - bit 0 idle (no ray in the unit), bit 1 main domain in reset; other
+       bits read 0
    * - 0x00010
      - ACCEPTED
      - RO
@@ -282,7 +284,8 @@ A transfer is taken in its address phase when ``hsel``, ``hready`` and
 wait states as the access needs and ends the data phase with OKAY, or gives
 the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
 ``hresp`` high with ``hreadyout`` high). ``hrdata`` is the read word in the
-last cycle of an OKAY read and 0 in every other cycle. IDLE and BUSY
+last cycle of an OKAY read and 0 in every other cycle. Outside its own data
+phases the slave holds ``hreadyout`` high and ``hresp`` low. IDLE and BUSY
 transfers get a zero-wait OKAY.
 
 A transfer gets ERROR and has no effect when:
@@ -305,12 +308,22 @@ when the unit held no ray, or repeats an access that got ERROR, which had no
 effect. The bound rests on ``hclk`` at 20 ns.
 
 Register and table accesses cross into the main domain through a four-phase
-request and acknowledge handshake. An access waiting on the handshake when
-``rst_n`` asserts ends with ERROR, or with OKAY if its acknowledge arrives
-first. An access that ends with ERROR this way is never performed after the
-reset. A table write that ends with ERROR this way either wrote its word or
-had no effect, and no other word is changed. A STATUS read waiting when
-``rst_n`` asserts ends with OKAY and 0x00000003, or with the value read
+request and acknowledge handshake. With the bridge free, the request rises on
+the third rising ``hclk`` edge after the edge that samples the address phase.
+The main domain takes the access on the third rising ``clk`` edge after that
+(one edge later when a synchronizer flop goes metastable), decides it in the
+next cycle and captures its response on the edge that ends that cycle. A
+register access that crosses to the main domain takes 7 or 8 wait states, a
+table access 9 or 10, and a refused table access 7 or 8 before its ERROR. An
+access that waits behind another handshake waits for it as well.
+
+An access waiting on the handshake when ``rst_n`` asserts ends with ERROR, or
+with OKAY if its acknowledge arrives first. An access taken after ``rst_n``
+asserts, before the fabric domain sees the reset, ends as one waiting when
+``rst_n`` asserts. An access that ends with ERROR this way is never performed
+after the reset. A table write that ends with ERROR this way either wrote its
+word or had no effect, and no other word is changed. A STATUS read waiting
+when ``rst_n`` asserts ends with OKAY and 0x00000003, or with the value read
 before the reset if its acknowledge arrives first. If the acknowledge and the
 reset reach the fabric domain in the same cycle, the access ends with its
 acknowledged response.

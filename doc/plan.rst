@@ -526,9 +526,8 @@ when the unit is not idle, or for 24 ``clk`` cycles after it goes idle
 as a one-cycle ``table_request``, with ``table_addr = haddr[13:2]``, and the
 response waits for the lane's ``table_done``.
 
-In simulation of the top at 8.0 ns and 20.0 ns, with a stand-in lane and with
-the lane RTL, a register access took 7 wait states and a table access 8 or 9,
-depending on the lane's table port.
+The wait states of each kind of access are given in the interface
+(Glaslyn-BDU interface, section "Responses").
 Back-to-back accesses take about 8.5 ``hclk`` cycles each, because the return
 to zero of the previous handshake overlaps the next address and data phases.
 
@@ -623,10 +622,10 @@ resets its request synchronizer to 1 and takes a request only after it has
 seen the synchronized request low since its own reset ended, so an access
 that was given ERROR is never performed afterwards.
 
-We measured the fabric's view in the same simulation over 60 main resets, with
-``hclk`` drifting against ``clk``. ``main_ready_h`` fell within two ``hclk``
-edges of ``rst_n`` falling and rose four edges after ``rst_n`` rose, inside
-the bounds of doc/interface.rst.
+In a simulation of the top at 8.0 ns and 20.0 ns over 60 main resets, with
+``hclk`` drifting against ``clk``, ``main_ready_h`` fell within two ``hclk`` edges of ``rst_n`` falling
+and rose four edges after ``rst_n`` rose, inside the bounds of the interface
+(Glaslyn-BDU interface, section "Main reset alone").
 
 Test
 ~~~~
