@@ -167,3 +167,8 @@ Make reruns a stage when the content of its inputs changes, not their
 dates (`flow/content_dates.py`, runs/content_dates.rst), so a checkout with
 `build/` linked to an earlier build folder reuses every unchanged stage.
 Force a stage with `make -B` or by deleting its output.
+
+The metal-only change of release 1.1 (revision 2 laid into the routed 1.0
+top) is kept in `eco/`, outside the build and CI. Its patches, scripts,
+design description and sign-off configuration run at commit bed8376, each at
+the path that `eco/README.rst` gives.
