@@ -42,7 +42,7 @@ Findings
      - ``hresetn`` is used as AHB-Lite defines it and timed as an input of
        ``hclk``. After ``rst_n`` accesses get ERROR until STATUS shows the
        main domain out of reset, then complete normally. Both outcomes are
-       specified in doc/interface.rst.
+       specified in "Glaslyn-BDU interface".
      - ``rst_fabric`` and ``rst_main`` (access in the first cycle after each
        reset, first access after STATUS bit 1 clears)
    * - R3

@@ -297,7 +297,7 @@ corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% OCV. The
      - release sign-off
 
 The 125 MHz grade is the same GDS, LEF, Liberty, netlists and SPEF, timed
-with ``constraints/*_func_8.0ns.sdc`` (doc/integration.rst). Its figures come
+with ``constraints/*_func_8.0ns.sdc`` ("Glaslyn-BDU integration notes"). Its figures come
 from the last step of ``release-3.0b``, ``make grade-8.0ns`` on the released
 layout:
 
@@ -389,11 +389,11 @@ The standing items open at release 3.0:
 
 - Metal density was not checked (sign-off prints "density was not checked"),
   and no metal fill is inserted. The chip's fill must cover the block
-  (doc/integration.rst, "Fill, density and antennas").
+  (Glaslyn-BDU integration notes, section "Fill, density and antennas").
 - The top's IR drop is fed at its TopMetal2 straps as ideal supplies; the
   chip's own pads or bumps are not modelled.
-- In test mode ``rst_n`` must stay low across two ``clk`` edges (doc/interface.rst,
-  "Test mode"). Shorter pulses leave a result behind, as a testbench probe
+- In test mode ``rst_n`` must stay low across two ``clk`` edges (Glaslyn-BDU interface,
+  section "Test mode"). Shorter pulses leave a result behind, as a testbench probe
   showed.
 - Five control mutants at the top survive because no legal input reaches
   them (runs/mutants.rst), and one in the lane's ``busy`` logic; both checks
@@ -423,7 +423,7 @@ The standing items open at release 3.0:
   must also bring it a clock wire from the nearest clock net. The ECO of
   release 1.1 used no spare flop, so that wire is still untried.
 - The unit's timing views hold no derate and no clock uncertainty; the chip
-  must derate their checks or keep that margin (doc/integration.rst).
+  must derate their checks or keep that margin ("Glaslyn-BDU integration notes").
 
 Release 2.1
 -----------
@@ -616,14 +616,14 @@ tables and chains byte for byte.
 Release 2.0
 -----------
 
-Release 2.0 builds revision 2 of the unit (doc/plan.rst, "Revisions") from
+Release 2.0 builds revision 2 of the unit (Glaslyn-BDU plan, section "Revisions") from
 RTL at both levels, with the function, clocks, budgets, ports and outline of
 release 1.1, and draws 228.14 mW on the testbench's workload at the typical
 corner, against 258.37 mW in 1.1 and the goal of at most 240 mW. The saving
 is in the lanes. A correction stage whose nearest Jacobian node equals the
 node of the stage ahead would read the same word and return the same
-result, so it now reads nothing and passes the ray on (doc/plan.rst,
-"Gauss-Newton stage"). On the workload that spares 77.5% of the second
+result, so it now reads nothing and passes the ray on (Glaslyn-BDU plan,
+section "Gauss-Newton stage"). On the workload that spares 77.5% of the second
 stage's reads. runs/power.rst breaks both releases down by level, unit and
 group, and gives the change with its estimate and its figures.
 
@@ -784,7 +784,7 @@ lane's extra DRC rules on the released lane GDS, in ``signoff-2.0``.
 Release 1.1
 -----------
 
-Release 1.1 is revision 2 of the top (doc/plan.rst, "Revisions"). A
+Release 1.1 is revision 2 of the top (Glaslyn-BDU plan, section "Revisions"). A
 result's range flag is also set when its water or bone length is negative,
 ``RANGE_FLAGGED`` counts such results, and ``ID`` reads 0x42445502. Latency,
 order and every other register are those of 1.0. The change is a metal-only
@@ -939,7 +939,7 @@ SRAM figures rest on the kit's Liberty views of the macros.
    * - Channels between lanes
      - at most 30 um
      - 29.82 um
-     - doc/floorplan.rst
+     - "Glaslyn-BDU floorplan"
    * - Signal layers
      - Metal1 to Metal5
      - Metal1 to Metal5 at both levels

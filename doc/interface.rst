@@ -136,7 +136,7 @@ Flagged rays are computed like any other. A negative path length lies
 outside the calibrated basis, as with contrast agent or metal in the ray, so
 the reconstruction must treat that result as out of range. The arithmetic
 that gives a result from a ray and its tile's tables is specified in the plan
-(doc/plan.rst, section "Arithmetic") and is reproduced bit for bit by the
+(Glaslyn-BDU plan, section "Arithmetic") and is reproduced bit for bit by the
 reference model in ``model/``.
 
 Ingress and egress

@@ -16,7 +16,7 @@ tile's 16x16x8 inverse table and refines it with ``CORRECTION_STAGES``
 Gauss-Newton stages (``bdu_pkg``, planned 2, accepted 1 or 2). Every lane has
 the same fixed latency, so the top merges results back in arrival order
 without a reorder buffer. Ports, registers and the behaviour at resets are in
-doc/interface.rst.
+"Glaslyn-BDU interface".
 
 Arithmetic
 ----------
@@ -64,7 +64,7 @@ A stage takes a water and bone estimate ``(tw, tb)`` and the ray's bins
 - ``nw = clamp((tw + 1024) >>> 11, 0, 15)`` and likewise ``nb`` from
   ``tb``. Node n stands at thickness ``n << 11``.
 - The Jacobian node ``{nw, nb}`` gives f0 to f2 and the gains g_w0 to g_b2
-  (doc/interface.rst, section "Table words").
+  (Glaslyn-BDU interface, section "Table words").
 - ``r_k = m_k - f_k``, a 15-bit signed residual.
 - ``S_w = g_w0 r_0 + g_w1 r_1 + g_w2 r_2`` and likewise ``S_b``. Each
   product is 29 bits and each sum is carried at 31 bits, 14 (gain) + 15
@@ -437,7 +437,7 @@ A beat passes four register stages in the top and the lane between them.
      - the two results of a pair are merged onto ``out_data``, and in
        revision 2 each slot's range flag also takes the signs of its lengths
 
-The acceptance rule of doc/interface.rst is decided in front of the ingress
+The acceptance rule of "Glaslyn-BDU interface" is decided in front of the ingress
 register, so a beat is accepted on the edge that samples it. The register
 holds one valid flag per pair rather than one per lane, and each flag drives
 ``ray_valid`` of both lanes of its pair. Slot 0 goes to lanes 0 and 2 and slot
@@ -729,7 +729,7 @@ Floorplan
 The lanes sit 2x2 around a central vertical spine, with ingress on the west
 edge, egress on the east and the clocks, resets, AHB-Lite and scan ports on
 the south edge within the spine. The sizes are derived from the first
-synthesis in doc/floorplan.rst, which also gives the lane's macro placement
+synthesis in "Glaslyn-BDU floorplan", which also gives the lane's macro placement
 and pin plan.
 
 One-stage unit

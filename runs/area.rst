@@ -94,7 +94,7 @@ Candidates
        that hold equal values
      - -1,334 um2
      - each bank's address flops would no longer sit in its own pin strip
-       (doc/floorplan.rst, "Macros")
+       (Glaslyn-BDU floorplan, section "Macros")
    * - Bypassed thicknesses carried in the bins' side registers
      - ``through*`` rides beside the side chain
      - 63.7% in a 2.0 trial

@@ -5,7 +5,7 @@ The mutant check on ``bdu_top`` caught 13 of 20 control mutants, one short of
 the bar of 14, and 28 of 30 over all modules. We went through the nine
 survivors one at a time, working out from the RTL what each one changes at the
 ports, and added stimulus to existing runs wherever a legal input shows the
-change. Every new check is taken from doc/interface.rst and the plan's
+change. Every new check is taken from "Glaslyn-BDU interface" and the plan's
 "Arithmetic" section. The RTL is unchanged and the bench still has twelve runs.
 
 What was added
@@ -143,6 +143,6 @@ none``). STATUS then read 0 (busy) at every later check in the run. The
 result port and the egress clear only on a ``clk`` edge, so they keep a result
 through a pulse between edges, while the lane's in-flight count is cleared at
 once. We think the count then wraps, but did not trace it further.
-doc/interface.rst, section "Test mode", says that functional operation needs
+Glaslyn-BDU interface, section "Test mode", says that functional operation needs
 ``test_mode`` low. Whether a pulse this short must cancel such a result in
 test mode is therefore open, and that case is not checked.

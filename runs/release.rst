@@ -109,7 +109,7 @@ What failed or went unchecked
 Nothing failed. What the run did not check:
 
 - Metal density: sign-off prints "density was not checked" at both levels,
-  and the block holds no metal fill (doc/integration.rst, "Fill, density
+  and the block holds no metal fill (Glaslyn-BDU integration notes, section "Fill, density
   and antennas").
 - The lane's extra DRC rules: the release bars leave them out of the lane
   ("the kit's extra rules were not run: this is a release of over 10,000

@@ -94,8 +94,8 @@ Before the release
      FAIL utilization                        64.2% of 503491 um2 of rows (target 62% +- 2)
 
   The stage bypass adds 135 flops to a lane whose outline is frozen. The
-  check now prints this miss as waived up to 64.5% (doc/floorplan.rst,
-  "Outline"), and c61a85a holds only that change over 8081943, so the
+  check now prints this miss as waived up to 64.5% (Glaslyn-BDU floorplan,
+  section "Outline"), and c61a85a holds only that change over 8081943, so the
   release was run again on it. A trial that carried the bypassed
   thicknesses in the bins' side registers reached 63.7%, but its global
   route left one Metal3 edge at 107% and stopped, so it was not taken.

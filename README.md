@@ -14,7 +14,7 @@ The same RTL gives two products, each closed at 7.2 ns (138.9 MHz) with a
 125 MHz grade on the same layout, and both implement interface revision 3,
 with flag counters for each sensor tile. The one-stage unit, built with
 `BDU_CORRECTION_STAGES` defined as 1, has a latency of 23 cycles instead of
-30 and its own smaller outline (doc/plan.rst, "One-stage unit").
+30 and its own smaller outline (Glaslyn-BDU plan, section "One-stage unit").
 
 | Product | `CORRECTION_STAGES` | Sign-off names | Outline |
 |---|---|---|---|
@@ -28,7 +28,7 @@ with flag counters for each sensor tile. The one-stage unit, built with
 Release 4.1 is commit de25cb4. It implements interface revision 3 in both
 products: eight counters of flagged rays by sensor tile, ID 0x42445503, and
 the refusal of table accesses for 24 `clk` cycles after `run` was last set or
-a ray was last in the unit (doc/interface.rst, "Revisions"). Only the top was
+a ray was last in the unit (Glaslyn-BDU interface, section "Revisions"). Only the top was
 laid out again, inside its frozen outline; the lanes are those of 4.0, byte
 for byte. `make release` (run `release-4.1`) and `make signoff`
 (`signoff-4.1`, with the kit's extra DRC rules on the lanes) ran side by side
@@ -38,7 +38,7 @@ tops' grade runs passing their checks, with the same figures and GDS bytes,
 and ended with exit 0 (3 h 3 min and 3 h 17 min side by side). Setup is timed
 at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40
 C), with extracted parasitics and 5% OCV. The run record is
-runs/tile_counters.rst, and doc/history.rst keeps every earlier release in
+runs/tile_counters.rst, and "Release history" keeps every earlier release in
 full.
 
 | Target | Limit | Two-stage unit | One-stage unit |
@@ -72,7 +72,7 @@ full.
 
 - Interface revision 3 in both products, with the tile counters placed in
   the spine between the steering, the merge and the read path
-  (doc/plan.rst, "Tile counters"), reviewed (doc/design_review.rst, "Tile
+  (Glaslyn-BDU plan, section "Tile counters"), reviewed (Glaslyn-BDU design review, section "Tile
   counters of release 4.1") and checked by the testbench, the registers
   bench and the four-state bench.
 - The refusal hold no longer runs after a main reset, which release 4.0's
@@ -97,7 +97,7 @@ full.
   machine with both products side by side.
 - The refusal hold's 24 cycles rest on `hclk` at 20 ns; software that loads
   tables after clearing `run` waits 24 `clk` cycles after STATUS reads idle,
-  or repeats an access that got ERROR (doc/interface.rst, "Responses").
+  or repeats an access that got ERROR (Glaslyn-BDU interface, section "Responses").
 - The top's `clk` chain 16 grew by the counters' flops and is now the
   unit's longest chain.
 - The lanes' design descriptions keep the run list of 4.0, in which `gaps`
@@ -112,18 +112,18 @@ full.
   `scan-out-path` measured it once on the two-stage unit.
 - `flow/write_budgets.py` reads the included grade file with code of its
   own.
-- Metal density was not checked and no fill is inserted (doc/integration.rst,
-  "Fill, density and antennas"). The top's IR drop takes its TopMetal2
+- Metal density was not checked and no fill is inserted (Glaslyn-BDU
+  integration notes, section "Fill, density and antennas"). The top's IR drop takes its TopMetal2
   straps as ideal supplies.
 - In test mode `rst_n` must stay low across two `clk` edges
-  (doc/interface.rst, "Test mode").
+  (Glaslyn-BDU interface, section "Test mode").
 - Mutant survivors no legal input reaches: the lane's `busy` logic (95) and
   five control mutants at the top, the same in both products (runs/mutants.rst).
 - The release bars leave the kit's extra DRC rules out of the lanes; they
   run in `make signoff`.
 - Spare flops have their clock pins tied low, and the clock wire that using
   one needs has not been tried. The timing views hold no derate and no clock
-  uncertainty (doc/integration.rst).
+  uncertainty ("Glaslyn-BDU integration notes").
 
 ## Running
 
