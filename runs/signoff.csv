@@ -83,17 +83,17 @@ bdu_top,wire_length_um,746399
 bdu_top_s1,bench_rays_per_cycle,2
 bdu_top_s1,bench_window_end_ns,335639
 bdu_top_s1,bench_window_start_ns,321239
-bdu_top_s1,cell_area_um2,96765.6
+bdu_top_s1,cell_area_um2,97170.2
 bdu_top_s1,core_area_um2,4.44487e+06
 bdu_top_s1,die_area_um2,4.44487e+06
 bdu_top_s1,die_aspect,1.33346
 bdu_top_s1,excepted_endpoints,1446
 bdu_top_s1,exceptions,10
-bdu_top_s1,hold_slack_ns,0.094896
+bdu_top_s1,hold_slack_ns,0.094029
 bdu_top_s1,max_delays_ns,7.2
 bdu_top_s1,period_ns,7.2
-bdu_top_s1,power_mw,231.022
-bdu_top_s1,setup_slack_ns,0.800338
-bdu_top_s1,synth_cells,2968
+bdu_top_s1,power_mw,230.994
+bdu_top_s1,setup_slack_ns,1.1574
+bdu_top_s1,synth_cells,2973
 bdu_top_s1,timed_endpoints,5618
-bdu_top_s1,wire_length_um,720911
+bdu_top_s1,wire_length_um,721062
