@@ -1,6 +1,135 @@
 Release history
 ===============
 
+Release 4.1
+-----------
+
+Release 4.1 (commit de25cb4) implements interface revision 3 in both
+products: eight counters of flagged rays by sensor tile, ID 0x42445503, and
+the refusal of table accesses for 24 ``clk`` cycles after ``run`` was last
+set or a ray was last in the unit, now in the two-stage unit too. Only the
+top was laid out again, inside its frozen outline; the lanes are those of
+4.0, byte for byte. The review of the change (Glaslyn-BDU design review,
+section "Tile counters of release 4.1") found that a main reset started the
+refusal hold, which release 4.0's one-stage unit does; 4.1 mends it. Mutant
+27 of the one-stage top's draw is caught through a range group of rays, the
+one-stage unit's flat hold on ``scan_in[16]`` rose from +0.016 to +0.078 ns
+with the layout's clk-input hold repaired 0.1 ns beyond the budget, and the
+lock's one-stage limits give 8.0 ns as the longest ``clk`` period.
+
+``make release`` (run ``release-4.1``) and ``make signoff``
+(``signoff-4.1``, with the kit's extra DRC rules on the lanes) ran side by
+side in fresh clones with empty build folders and HOME and gave ``SIGNOFF
+PASS`` at 7.2 ns for all four levels, with the same figures and GDS bytes,
+and ended with exit 0 (3 h 3 min and 3 h 17 min). The run record is
+runs/tile_counters.rst. A STATUS read whose acknowledge met a main reset
+could end with 0x00000002 in both products of this release, which 4.2
+mends (runs/status_reset.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Two-stage unit
+     - One-stage unit
+   * - Run, commit
+     -
+     - ``release-4.1``, de25cb4
+     - ``release-4.1``, de25cb4
+   * - Sign-off at 7.2 ns
+     - ``SIGNOFF PASS`` at the release bars
+     - lane 30, top 31 passed
+     - lane 30, top 31 passed
+   * - ``clk`` setup, lane / top / flat
+     - 7.2 ns, 0.24 ns uncertainty
+     - +0.153 / +1.025 / +0.153 ns
+     - +0.073 / +0.800 / +0.073 ns
+   * - ``clk`` hold, lane / top / flat
+     - 0.05 ns uncertainty
+     - +0.087 / +0.093 / +0.087 ns
+     - +0.078 / +0.095 / +0.078 ns
+   * - Scan shift mode, flat setup / hold
+     - 40 ns
+     - +1.689 / +0.087 ns
+     - +1.732 / +0.095 ns
+   * - ``hclk``, port budgets
+     - 20.0 ns; in 3.2, out 4.0, AHB-Lite 9.0 ns
+     - met
+     - met
+   * - Insertion
+     - 5.1 ns
+     - 2.252 ns
+     - 1.895 ns
+   * - Skew over both levels, slow / fast
+     - 0.7 ns (0.6 kept by the plan)
+     - 0.592 / 0.249 ns
+     - 0.364 / 0.145 ns
+   * - Bank lead, least with derate / largest without
+     - at least 0.09 / at most 0.6 ns (0.5 kept)
+     - 0.251 / 0.584 ns
+     - 0.194 / 0.313 ns
+   * - Top to lane clock pin, slow
+     - 1.8 ns
+     - 0.842 to 0.849 ns
+     - 0.733 to 0.738 ns
+   * - Static IR drop, lane + top
+     - 2.0% + 1.0%
+     - 0.088% + 0.181%
+     - 0.122% + 0.202%
+   * - Unit power at 138.9 MHz, typical
+     - recorded
+     - 255.30 mW (lane 61.26, top's own 10.25)
+     - 231.02 mW (lane 55.22, top's own 10.13)
+   * - Outline
+     - frozen
+     - lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um
+     - lane 1,106.40 x 895.86 um, top 2,434.56 x 1,825.74 um
+   * - Top cells, flops, cell area
+     -
+     - 2,980, 930, 98,148 um2
+     - 2,968, 930, 96,766 um2
+   * - Spine utilization at placement
+     -
+     - 20.28%
+     - 20.97%
+   * - Top ports
+     - as the 1.1 abstract
+     - equal
+     - names, edges and order equal; own 4.0 abstract
+   * - Lane GDS
+     - that of 4.0
+     - sha256 0036931c..., equal
+     - sha256 5f574e2d..., equal
+   * - Function
+     - testbench, throughput 2.0
+     - latency 30, 2.000
+     - latency 23, 2.000
+   * - Scan
+     - 18 chains, every flop
+     - 10,070 flops (top ``clk`` chain 787)
+     - 7,750 flops (top ``clk`` chain 787)
+   * - Spares within 150 um, lane / top
+     - 150 um
+     - 139.8 / 134.5 um
+     - 139.0 / 146.8 um
+   * - Antennas across the lane edge
+     - ratio up to 220
+     - no marker
+     - no marker
+   * - 125 MHz grade, setup lane / top / flat
+     - 8.0 ns
+     - +0.953 / +1.825 / +0.953 ns
+     - +0.873 / +1.600 / +0.873 ns
+   * - 125 MHz grade, unit power
+     - at most 240 mW
+     - 229.77 mW
+     - 208.01 mW
+   * - 125 MHz grade, sign-off
+     - lane passes, top's checks pass
+     - lane 30 passed, top 8 checks passed
+     - lane 30 passed, top 8 checks passed
+
 Release 4.0
 -----------
 

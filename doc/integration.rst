@@ -95,9 +95,11 @@ so one set serves both.
 
 Flat timing reads the top's netlist and SPEF, links each lane instance to
 the lane's netlist and reads the lane's SPEF under it. ``make
-flat-timing-top`` repeats it. In ``release-1.0`` it gave a setup WNS of
-0.633 ns (func, slow) and a hold WNS of 0.082 ns (func, fast), and 4.047 ns
-and 0.099 ns in the shift mode; every case met at both corners.
+flat-timing-top`` repeats it. In release 4.2 it gave a setup WNS of
+0.153 ns (func, slow) and a hold WNS of 0.082 ns (func, fast), and 1.942 ns
+and 0.082 ns in the shift mode, in the two-stage unit (run
+``release-4.2``), and 0.073, 0.078, 1.886 and 0.094 ns in the one-stage unit
+(run ``release-4.2-s1``); every case met at both corners.
 
 One-stage unit
 --------------
@@ -156,9 +158,13 @@ top of release 4.1 could return 0x00000002.
 
    * - View
      - Release 4.2 against 4.0
-   * - ``bdu_lane.gds``, ``bdu_lane.lef``, ``bdu_lane_{slow,typ,fast}.lib``,
-       the lane's netlist, SPEF and port budgets
+   * - ``bdu_lane.gds``
      - equal byte for byte, in both products
+   * - ``bdu_lane.lef``, ``bdu_lane_{slow,typ,fast}.lib``, the lane's
+       netlist, SPEF and port budgets
+     - written by the scripts of 4.0 from that layout; release 4.1 found
+       them equal to 4.0's byte for byte (the SPEF but for its date), and
+       release 4.2 did not compare them again
    * - ``bdu_top.gds``, ``bdu_top.lef``,
        ``bdu_top_{func,shift}_{slow,typ,fast}.lib``, the top's netlist,
        SPEF, port budgets, clock latencies and scan description
@@ -292,6 +298,56 @@ written from its sign-off layout:
   corner and clock as ``bdu_top_reference_arrival``,
 - the flat clock report among the hand-off's reports gives the skew over
   both levels, against 0.7 ns, and the arrival at each lane's clock pin.
+
+In release 4.2 these files give the figures below (runs ``release-4.2``,
+commit 3c54818, and ``release-4.2-s1``, commit 5cf53d6), in ns after the
+edge at the unit's clock port. The ``clk`` arrival at the top's registers is
+the reference of the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two-stage slow
+     - Two-stage fast
+     - One-stage slow
+     - One-stage fast
+   * - ``clk`` sinks over both levels
+     - 9,951
+     - 9,951
+     - 7,631
+     - 7,631
+   * - ``clk`` earliest to latest sink
+     - 1.671 to 2.281
+     - 0.724 to 0.977
+     - 1.553 to 1.895
+     - 0.661 to 0.806
+   * - ``clk`` mean at the top's registers
+     - 2.250
+     - 0.966
+     - 1.860
+     - 0.772
+   * - ``clk`` skew over both levels
+     - 0.610
+     - 0.253
+     - 0.342
+     - 0.145
+   * - top to lane clock pin
+     - 0.853 to 0.860
+     -
+     - 0.755 to 0.760
+     -
+   * - ``hclk``, 143 sinks: earliest to latest, mean
+     - 0.466 to 0.483, 0.474
+     - 0.197 to 0.206, 0.201
+     - 0.444 to 0.473, 0.465
+     - 0.188 to 0.201, 0.197
+
+With these figures ingress data of the two-stage unit must reach its pin by
+3.2 + 2.250 = 5.450 ns after the ``clk`` edge at the pin and hold until
+0.966 ns after it, and that of the one-stage unit by 5.060 ns and until
+0.772 ns (section "Port budgets"). The figures are those of the layout,
+which both grades share.
 
 The chip root balances the unit against the link receiver and packer next
 door. For that it treats the unit's ``clk`` pin as a sink whose own

@@ -148,3 +148,9 @@ signoff-4.1a,2026-12-24,both,signoff,,,,,,,,make signoff in a second fresh clone
 ci41c,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of de25cb4 (release 4.1) with an empty HOME beside release-4.1 and signoff-4.1: ci 44 passed and 0 failed in 2553 s (43 min under that load; 19 min alone in ci41a)
 release-4.1,2026-12-24,both,signoff,2980,98148,1.025,0.000,0.093,0,0,make release in a fresh clone of de25cb4 with an empty build folder and HOME from 08:46 both products side by side: SIGNOFF PASS bdu_lane 30 bdu_top 31 bdu_lane_s1 30 bdu_top_s1 31 at the release bars; every check of ours passed; lanes' GDS and views equal 4.0; grade bdu_lane-8.0ns and bdu_lane_s1-8.0ns passed (30) and bdu_top_s1-8.0ns and bdu_top-8.0ns 8 checks passed each (unit 208.01 and 229.77 mW); exit 0 after 10974 s
 signoff-4.1,2026-12-24,both,signoff,2980,98148,1.025,0.000,0.093,0,0,make signoff in a second fresh clone of de25cb4 from 08:46: the same four SIGNOFF PASS verdicts figures and GDS bytes with the lanes' extra DRC rules; grades as release-4.1; exit 0 after 11827 s
+top42-dev,2026-12-24,both,eco,,,0.030,0.000,0.050,0,0,both tops laid out again with the mended slave in the development build (flow ~3 min each): ECO two-stage +0.030/+0.050 ns and one-stage +0.350/+0.030 ns in the flow's terms (worst setup test_mode to hreadyout_q under the clk-to-hclk crossing bound); sign-off slack electrical clocks passed on both tops: setup/hold +1.014/+0.082 (two-stage) and +1.157/+0.094 ns (one-stage); lane GDS equal 4.0's
+ci42,2026-12-24,both,ci,,,,,,,,.ci/run in a fresh clone of 3c54818 (release 4.2) with an empty HOME beside release-4.2 and signoff-4.2: ci 44 passed and 0 failed in 2639 s; the equivalence checker proved both levels' routed netlists of both products equal to the mended RTL (exit 0)
+release-4.2,2026-12-24,both,signoff,2989,97611,1.014,0.000,0.082,0,0,make release in a fresh clone of 3c54818 with an empty build folder and HOME from 22:57 both products side by side: SIGNOFF PASS bdu_lane 30 bdu_top 31 bdu_lane_s1 30 at the release bars; bdu_top_s1 SIGNOFF FAIL on record alone (setup +1.157 against +0.800 recorded; 30 passed); every check of ours passed for both products; grade bdu_lane-8.0ns and bdu_lane_s1-8.0ns passed (30) and bdu_top-8.0ns and bdu_top_s1-8.0ns 8 checks passed each (unit 229.81 and 207.99 mW); lanes GDS equal 4.0; equivalence of both routed tops to the RTL proved afterwards (exit 0); exit 2 after 11588 s
+signoff-4.2,2026-12-24,both,signoff,2989,97611,1.014,0.000,0.082,0,0,make signoff in a second fresh clone of 3c54818 from 22:57: the same four verdicts and figures with the lanes' extra DRC rules; every check of ours passed for both products up to the grade; stopped at 01:24 in grade-8.0ns to free cores for release-4.2-s1; no exit code
+record-4.2-s1,2026-12-25,top,signoff,2973,97170,1.157,0.000,0.094,,,signoff run --record of bdu_top_s1 on the development build (top GDS equal to release-4.2's byte for byte) after release-4.2 failed its record check on setup slack (+1.157 against +0.800 recorded): 16 figures renewed; power ir drc lvs and levels could not run without the lane's sign-off report; then --only power ir --record with the lane's report of release-4.2 copied in (the same lane): power 230.99 mW renewed
+release-4.2-s1,2026-12-25,both,signoff,2973,97170,1.157,0.000,0.094,0,0,make STAGES=1 signoff-product SIGNOFF_FLAGS=--release in a fresh clone of 5cf53d6 (one-stage records renewed) with an empty build folder and HOME from 00:58: SIGNOFF PASS bdu_lane_s1 30 and bdu_top_s1 31 at the release bars; every check of ours passed; top GDS equal to release-4.2's; grade bdu_lane_s1-8.0ns passed (30) and bdu_top_s1-8.0ns 8 checks passed (flat +0.873 ns; unit 207.99 mW); exit 0 after 9178 s

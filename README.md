@@ -25,87 +25,92 @@ with flag counters for each sensor tile. The one-stage unit, built with
 
 ## Current release
 
-Release 4.1 is commit de25cb4. It implements interface revision 3 in both
-products: eight counters of flagged rays by sensor tile, ID 0x42445503, and
-the refusal of table accesses for 24 `clk` cycles after `run` was last set or
-a ray was last in the unit (Glaslyn-BDU interface, section "Revisions"). Only the top was
-laid out again, inside its frozen outline; the lanes are those of 4.0, byte
-for byte. `make release` (run `release-4.1`) and `make signoff`
-(`signoff-4.1`, with the kit's extra DRC rules on the lanes) ran side by side
-in fresh clones with empty build folders and HOME and gave `SIGNOFF PASS` at
-7.2 ns for all four levels, both lanes' 125 MHz grade runs passing and both
-tops' grade runs passing their checks, with the same figures and GDS bytes,
-and ended with exit 0 (3 h 3 min and 3 h 17 min side by side). Setup is timed
-at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40
-C), with extracted parasitics and 5% OCV. The run record is
-runs/tile_counters.rst, and "Release history" keeps every earlier release in
-full.
+Release 4.2 mends the fabric side of the register bridge in the top of both
+products: a STATUS read whose acknowledge meets a main reset ends with the
+acknowledged value or with 0x00000003, as the interface states (Glaslyn-BDU
+interface, section "Responses"), where release 4.1 could return 0x00000002.
+It implements interface revision 3 in both products, as 4.1 did. Only the
+top was laid out again, inside its frozen outline; the lanes are those of
+4.0, byte for byte. The two-stage unit was signed off by `make release`
+(run `release-4.2`, commit 3c54818) and the one-stage unit by `make STAGES=1
+signoff-product SIGNOFF_FLAGS=--release` (run `release-4.2-s1`, commit
+5cf53d6), each from a fresh clone with empty build folders and HOME.
+`release-4.2` also ran the one-stage unit, whose top failed only sign-off's
+record check there, because its setup slack had moved from the recorded
++0.800 to +1.157 ns; commit 5cf53d6 renews that record and changes nothing
+else that the flow reads. Setup is timed at the slow corner (1.08 V, 125 C)
+and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and
+5% OCV. The run record is runs/status_reset.rst, and "Release history" keeps
+every earlier release in full.
 
 | Target | Limit | Two-stage unit | One-stage unit |
 |---|---|---|---|
-| Run, commit | | `release-4.1`, de25cb4 | `release-4.1`, de25cb4 |
+| Run, commit |  | `release-4.2`, 3c54818 | `release-4.2-s1`, 5cf53d6 |
 | Sign-off at 7.2 ns | `SIGNOFF PASS` at the release bars | lane 30, top 31 passed | lane 30, top 31 passed |
-| `clk` setup, lane / top / flat | 7.2 ns, 0.24 ns uncertainty | +0.153 / +1.025 / +0.153 ns | +0.073 / +0.800 / +0.073 ns |
-| `clk` hold, lane / top / flat | 0.05 ns uncertainty | +0.087 / +0.093 / +0.087 ns | +0.078 / +0.095 / +0.078 ns |
-| Scan shift mode, flat setup / hold | 40 ns | +1.689 / +0.087 ns | +1.732 / +0.095 ns |
+| `clk` setup, lane / top / flat | 7.2 ns, 0.24 ns uncertainty | +0.153 / +1.014 / +0.153 ns | +0.073 / +1.157 / +0.073 ns |
+| `clk` hold, lane / top / flat | 0.05 ns uncertainty | +0.087 / +0.082 / +0.082 ns | +0.078 / +0.094 / +0.078 ns |
+| Scan shift mode, flat setup / hold | 40 ns | +1.942 / +0.082 ns | +1.886 / +0.094 ns |
 | `hclk`, port budgets | 20.0 ns; in 3.2, out 4.0, AHB-Lite 9.0 ns | met | met |
-| Insertion | 5.1 ns | 2.252 ns | 1.895 ns |
-| Skew over both levels, slow / fast | 0.7 ns (0.6 kept by the plan) | 0.592 / 0.249 ns | 0.364 / 0.145 ns |
+| Insertion | 5.1 ns | 2.281 ns | 1.895 ns |
+| Skew over both levels, slow / fast | 0.7 ns (0.6 kept by the plan) | 0.610 / 0.253 ns | 0.342 / 0.145 ns |
 | Bank lead, least with derate / largest without | at least 0.09 / at most 0.6 ns (0.5 kept) | 0.251 / 0.584 ns | 0.194 / 0.313 ns |
-| Top to lane clock pin, slow | 1.8 ns | 0.842 to 0.849 ns | 0.733 to 0.738 ns |
-| Static IR drop, lane + top | 2.0% + 1.0% | 0.088% + 0.181% | 0.122% + 0.202% |
-| Unit power at 138.9 MHz, typical | recorded | 255.30 mW (lane 61.26, top's own 10.25) | 231.02 mW (lane 55.22, top's own 10.13) |
+| Top to lane clock pin, slow | 1.8 ns | 0.853 to 0.860 ns | 0.755 to 0.760 ns |
+| Static IR drop, lane + top | 2.0% + 1.0% | 0.088% + 0.214% | 0.122% + 0.215% |
+| Unit power at 138.9 MHz, typical | recorded | 255.35 mW (lane 61.26, top's own 10.30) | 230.99 mW (lane 55.22, top's own 10.10) |
 | Outline | frozen | lane 1,172.64 x 945.00 um, top 2,565.60 x 1,924.02 um | lane 1,106.40 x 895.86 um, top 2,434.56 x 1,825.74 um |
-| Top cells, flops, cell area | | 2,980, 930, 98,148 um2 | 2,968, 930, 96,766 um2 |
-| Spine utilization at placement | | 20.28% | 20.97% |
+| Top cells, flops, cell area |  | 2,989, 930, 97,611 um2 | 2,973, 930, 97,170 um2 |
+| Spine utilization at placement |  | 20.11% | 21.35% |
 | Top ports | as the 1.1 abstract | equal | names, edges and order equal; own 4.0 abstract |
 | Lane GDS | that of 4.0 | sha256 0036931c..., equal | sha256 5f574e2d..., equal |
+| Top GDS |  | sha256 f93f218c... | sha256 6700711a... |
 | Function | testbench, throughput 2.0 | latency 30, 2.000 | latency 23, 2.000 |
 | Scan | 18 chains, every flop | 10,070 flops (top `clk` chain 787) | 7,750 flops (top `clk` chain 787) |
-| Spares within 150 um, lane / top | 150 um | 139.8 / 134.5 um | 139.0 / 146.8 um |
+| Spares within 150 um, lane / top | 150 um | 139.8 / 134.6 um | 139.0 / 146.8 um |
 | Antennas across the lane edge | ratio up to 220 | no marker | no marker |
-| 125 MHz grade, setup lane / top / flat | 8.0 ns | +0.953 / +1.825 / +0.953 ns | +0.873 / +1.600 / +0.873 ns |
-| 125 MHz grade, unit power | at most 240 mW | 229.77 mW | 208.01 mW |
+| Equivalence, routed top to RTL | proved (exit 0) | equivalent | equivalent |
+| 125 MHz grade, setup lane / top / flat | 8.0 ns | +0.953 / +1.814 / +0.953 ns | +0.873 / +1.957 / +0.873 ns |
+| 125 MHz grade, unit power | at most 240 mW | 229.81 mW | 207.99 mW |
 | 125 MHz grade, sign-off | lane passes, top's checks pass | lane 30 passed, top 8 checks passed | lane 30 passed, top 8 checks passed |
 
-## Closed in 4.1
+## Closed in 4.2
 
-- Interface revision 3 in both products, with the tile counters placed in
-  the spine between the steering, the merge and the read path
-  (Glaslyn-BDU plan, section "Tile counters"), reviewed (Glaslyn-BDU design review, section "Tile
-  counters of release 4.1") and checked by the testbench, the registers
-  bench and the four-state bench.
-- The refusal hold no longer runs after a main reset, which release 4.0's
-  one-stage unit did against the interface's reset rule.
-- Mutant 27 of the one-stage top's draw is caught by the testbench, through
-  a range group of rays that reach each term of the range flag alone.
-- The one-stage unit's flat hold on `scan_in[16]` (+0.016 ns in 4.0; the
-  unit's least flat hold is now +0.078 ns):
-  the layout repairs hold at the `clk` inputs 0.1 ns beyond the budget,
-  against the spread between its clock reference and flat timing's.
-- The one-stage lock gives 8.0 ns as the longest `clk` period, so both
-  products' grade runs pass and `signoff/pending` is empty.
-- `make release`, `make signoff` and `make ci` run the two products side by
-  side with sign-off runs held to three cores each; CI took 19 min
-  (`ci41a`).
-- The one-stage outline and figures stand once, in the table above; the
-  top's picture rules fail on a picture error.
+- A STATUS read whose synchronized acknowledge rises on the `hclk` edge on
+  which the fabric sees a main reset returns the main domain's response
+  unchanged, in both products. The testbench's `status_reset` sweeps
+  `rst_n` in 0.5 ns steps across the acknowledge with short and long pulses
+  and failed on 4.1's RTL (41 of 242 reads gave 0x00000002).
+- The interface gives the wait states of each access, the `hclk` and `clk`
+  edges of the handshake, STATUS bits 31:2, `hreadyout` and `hresp` outside
+  the slave's data phases, an access taken before the fabric sees a main
+  reset, and both grades of `clk`.
+- The integration notes take the clock and budget figures of each product
+  from its own hand-off and give the output budget for both grades; the
+  cross-release figure table stands once, in "Release history".
+- The metal-only change of release 1.1 is kept in `eco/` (below).
 
 ## Open
 
-- `make release` and `make signoff` together took over three hours on this
-  machine with both products side by side.
+- `make release` took 3 h 13 min (11,588 s) on this machine with both
+  products side by side, and the one-stage unit's second run 2 h 33 min
+  (9,178 s); the one-stage unit was signed off again after its record check
+  failed, from a later commit than the two-stage unit.
+- The two-stage unit's clock margins stay thin: skew over both levels
+  0.610 ns against 0.7 ns (the plan keeps 0.6) and bank lead 0.584 of
+  0.6 ns.
+- The testbench's `errors` test fails at seeds 3 to 6 at 7.2 ns, in 4.1 as
+  in 4.2, because it cannot place one table access against the drifting
+  `hclk` (runs/status_reset.rst); the sign-off runs use seed 1, which
+  passes.
 - The refusal hold's 24 cycles rest on `hclk` at 20 ns; software that loads
   tables after clearing `run` waits 24 `clk` cycles after STATUS reads idle,
-  or repeats an access that got ERROR (Glaslyn-BDU interface, section "Responses").
-- The top's `clk` chain 16 grew by the counters' flops and is now the
-  unit's longest chain.
+  or repeats an access that got ERROR (Glaslyn-BDU interface, section
+  "Responses").
+- The top's `clk` chain 16 holds the counters' flops and is the unit's
+  longest chain.
 - The lanes' design descriptions keep the run list of 4.0, in which `gaps`
-  runs without `tile_counts`, so that every input of the lanes equals 4.0's;
-  the lanes' sign-off runs the other eleven runs of the new testbench.
-  `range_sign` is not among the sign-off runs of either level.
-- The two-stage unit's clock margins stay thin (skew 0.590 of 0.7 ns, bank
-  lead 0.584 of 0.6 ns), as released in 3.0 with its lanes.
+  runs without `tile_counts` and `rst_pulse` without `status_reset`, so that
+  every input of the lanes equals 4.0's. `range_sign` is not among the
+  sign-off runs of either level.
 - `make grade-8.0ns` repeats the lane's whole sign-off, the kit's extra DRC
   rules included, only for the lane's power.
 - Neither the layout nor sign-off times `scan_en` to `scan_out`; run
@@ -113,14 +118,14 @@ full.
 - `flow/write_budgets.py` reads the included grade file with code of its
   own.
 - Metal density was not checked and no fill is inserted (Glaslyn-BDU
-  integration notes, section "Fill, density and antennas"). The top's IR drop takes its TopMetal2
-  straps as ideal supplies.
+  integration notes, section "Fill, density and antennas"). The top's IR
+  drop takes its TopMetal2 straps as ideal supplies.
 - In test mode `rst_n` must stay low across two `clk` edges
   (Glaslyn-BDU interface, section "Test mode").
 - Mutant survivors no legal input reaches: the lane's `busy` logic (95) and
   five control mutants at the top, the same in both products (runs/mutants.rst).
 - The release bars leave the kit's extra DRC rules out of the lanes; they
-  run in `make signoff`.
+  run in `make signoff`, which ran for 4.2 only up to the 125 MHz grade.
 - Spare flops have their clock pins tied low, and the clock wire that using
   one needs has not been tried. The timing views hold no derate and no clock
   uncertainty ("Glaslyn-BDU integration notes").
