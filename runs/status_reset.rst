@@ -77,8 +77,8 @@ passed for both tops: coverage 3 of 3, mutants 2 of 2 with the same five
 control survivors as in 4.1 (92, 98, 102, 105, 110).
 
 A probe of every test at seeds 3 to 6 at 7.2 ns on the two-stage RTL passed
-all but ``errors``, which fails at each of those seeds, on the mended RTL
-and on 4.1's alike: ``access_after_idle`` finds no ``hclk`` edge that keeps
+all but ``errors``, which fails at each of those seeds on the mended RTL,
+and at seeds 3 and 4 (the two tried) on 4.1's: ``access_after_idle`` finds no ``hclk`` edge that keeps
 its margin from the ``clk`` edges inside its window ("table access for 4 to
 22 edges after the last egress beat could not be placed"). At 8.0 ns seeds
 3 and 4 pass. The sign-off runs use seed 1, which passes. The bench's

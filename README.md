@@ -97,8 +97,8 @@ every earlier release in full.
 - The two-stage unit's clock margins stay thin: skew over both levels
   0.610 ns against 0.7 ns (the plan keeps 0.6) and bank lead 0.584 of
   0.6 ns.
-- The testbench's `errors` test fails at seeds 3 to 6 at 7.2 ns, in 4.1 as
-  in 4.2, because it cannot place one table access against the drifting
+- The testbench's `errors` test fails at seeds 3 to 6 at 7.2 ns (on 4.1's
+  RTL too, at the two seeds tried), because it cannot place one table access against the drifting
   `hclk` (runs/status_reset.rst); the sign-off runs use seed 1, which
   passes.
 - The refusal hold's 24 cycles rest on `hclk` at 20 ns; software that loads
