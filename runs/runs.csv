@@ -154,3 +154,4 @@ release-4.2,2026-12-24,both,signoff,2989,97611,1.014,0.000,0.082,0,0,make releas
 signoff-4.2,2026-12-24,both,signoff,2989,97611,1.014,0.000,0.082,0,0,make signoff in a second fresh clone of 3c54818 from 22:57: the same four verdicts and figures with the lanes' extra DRC rules; every check of ours passed for both products up to the grade; stopped at 01:24 in grade-8.0ns to free cores for release-4.2-s1; no exit code
 record-4.2-s1,2026-12-25,top,signoff,2973,97170,1.157,0.000,0.094,,,signoff run --record of bdu_top_s1 on the development build (top GDS equal to release-4.2's byte for byte) after release-4.2 failed its record check on setup slack (+1.157 against +0.800 recorded): 16 figures renewed; power ir drc lvs and levels could not run without the lane's sign-off report; then --only power ir --record with the lane's report of release-4.2 copied in (the same lane): power 230.99 mW renewed
 release-4.2-s1,2026-12-25,both,signoff,2973,97170,1.157,0.000,0.094,0,0,make STAGES=1 signoff-product SIGNOFF_FLAGS=--release in a fresh clone of 5cf53d6 (one-stage records renewed) with an empty build folder and HOME from 00:58: SIGNOFF PASS bdu_lane_s1 30 and bdu_top_s1 31 at the release bars; every check of ours passed; top GDS equal to release-4.2's; grade bdu_lane_s1-8.0ns passed (30) and bdu_top_s1-8.0ns 8 checks passed (flat +0.873 ns; unit 207.99 mW); exit 0 after 9178 s
+ci42b,2026-12-25,both,ci,,,,,,,,.ci/run in a fresh clone of f403084 (release 4.2 records) with an empty HOME: ci 44 passed and 0 failed in 2547 s
