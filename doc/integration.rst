@@ -95,11 +95,8 @@ so one set serves both.
 
 Flat timing reads the top's netlist and SPEF, links each lane instance to
 the lane's netlist and reads the lane's SPEF under it. ``make
-flat-timing-top`` repeats it. In release 4.2 it gave a setup WNS of
-0.153 ns (func, slow) and a hold WNS of 0.082 ns (func, fast), and 1.942 ns
-and 0.082 ns in the shift mode, in the two-stage unit (run
-``release-4.2``), and 0.073, 0.078, 1.886 and 0.094 ns in the one-stage unit
-(run ``release-4.2-s1``); every case met at both corners.
+flat-timing-top`` repeats it. Its release 4.2 figures for both products, both
+modes and both corners are in the README's table; every case met.
 
 One-stage unit
 --------------
@@ -302,7 +299,8 @@ written from its sign-off layout:
 In release 4.2 these files give the figures below (runs ``release-4.2``,
 commit 3c54818, and ``release-4.2-s1``, commit 5cf53d6), in ns after the
 edge at the unit's clock port. The ``clk`` arrival at the top's registers is
-the reference of the port budgets.
+the reference of the port budgets. The skew over both levels and the lane
+clock pins of release 4.2 are in the README's table.
 
 .. list-table::
    :header-rows: 1
@@ -327,16 +325,6 @@ the reference of the port budgets.
      - 0.966
      - 1.860
      - 0.772
-   * - ``clk`` skew over both levels
-     - 0.610
-     - 0.253
-     - 0.342
-     - 0.145
-   * - top to lane clock pin
-     - 0.853 to 0.860
-     -
-     - 0.755 to 0.760
-     -
    * - ``hclk``, 143 sinks: earliest to latest, mean
      - 0.466 to 0.483, 0.474
      - 0.197 to 0.206, 0.201

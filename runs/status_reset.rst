@@ -78,12 +78,12 @@ control survivors as in 4.1 (92, 98, 102, 105, 110).
 
 A probe of every test at seeds 3 to 6 at 7.2 ns on the two-stage RTL passed
 all but ``errors``, which fails at each of those seeds on the mended RTL,
-and at seeds 3 and 4 (the two tried) on 4.1's: ``access_after_idle`` finds no ``hclk`` edge that keeps
-its margin from the ``clk`` edges inside its window ("table access for 4 to
-22 edges after the last egress beat could not be placed"). At 8.0 ns seeds
-3 and 4 pass. The sign-off runs use seed 1, which passes. The bench's
-placement of that access is the weakness, not the unit; it is left as it
-is and listed in the README.
+and at seeds 3 and 4 (the two tried) on 4.1's: ``access_after_idle`` finds
+no ``hclk`` edge that keeps its margin from the ``clk`` edges inside its
+window ("table access for 4 to 22 edges after the last egress beat could not
+be placed"). At 8.0 ns seeds 3 and 4 pass. The sign-off runs use seed 1,
+which passes. The bench's placement of that access is the weakness, not the
+unit; it is left as it is and listed in the README.
 
 Development runs
 ----------------
@@ -152,10 +152,13 @@ and a clean tree.
 The lanes' GDS equal 4.0's byte for byte in both products (two-stage
 0036931c..., one-stage 5f574e2d...). The tops' GDS are f93f218c...
 (two-stage) and 6700711a... (one-stage); the one-stage top of
-``release-4.2-s1`` has the same bytes as that of ``release-4.2``. The equivalence checker
-proved the routed netlist of each top of ``release-4.2`` equivalent to the
-mended RTL (``make equiv-top-layout`` in the release clone, exit 0 for both
-products; tools/log_excerpts.rst), as it did for both levels of both products in ``ci42``.
+``release-4.2-s1`` has the same bytes as that of ``release-4.2``. The
+equivalence checker proved the routed netlist of each top of
+``release-4.2`` equivalent to the mended RTL (``make equiv-top-layout`` in
+the release clone, exit 0 for both products; tools/log_excerpts.rst), as it
+did for both levels of both products in ``ci42``. ``ci42b``, ``.ci/run`` on
+the records commit f403084 with an empty HOME, passed 44 steps of 44 in
+2,547 s.
 
 .. code-block:: text
 

@@ -67,7 +67,7 @@ every earlier release in full.
 | Scan | 18 chains, every flop | 10,070 flops (top `clk` chain 787) | 7,750 flops (top `clk` chain 787) |
 | Spares within 150 um, lane / top | 150 um | 139.8 / 134.6 um | 139.0 / 146.8 um |
 | Antennas across the lane edge | ratio up to 220 | no marker | no marker |
-| Equivalence, routed top to RTL | proved (exit 0) | equivalent | equivalent |
+| Equivalence, routed top to RTL | proved (exit 0) | equivalent | equivalent (the top of `release-4.2`, the same GDS bytes) |
 | 125 MHz grade, setup lane / top / flat | 8.0 ns | +0.953 / +1.814 / +0.953 ns | +0.873 / +1.957 / +0.873 ns |
 | 125 MHz grade, unit power | at most 240 mW | 229.81 mW | 207.99 mW |
 | 125 MHz grade, sign-off | lane passes, top's checks pass | lane 30 passed, top 8 checks passed | lane 30 passed, top 8 checks passed |
@@ -98,9 +98,9 @@ every earlier release in full.
   0.610 ns against 0.7 ns (the plan keeps 0.6) and bank lead 0.584 of
   0.6 ns.
 - The testbench's `errors` test fails at seeds 3 to 6 at 7.2 ns (on 4.1's
-  RTL too, at the two seeds tried), because it cannot place one table access against the drifting
-  `hclk` (runs/status_reset.rst); the sign-off runs use seed 1, which
-  passes.
+  RTL too, at the two seeds tried), because it cannot place one table access
+  against the drifting `hclk` (runs/status_reset.rst); the sign-off runs use
+  seed 1, which passes.
 - The refusal hold's 24 cycles rest on `hclk` at 20 ns; software that loads
   tables after clearing `run` waits 24 `clk` cycles after STATUS reads idle,
   or repeats an access that got ERROR (Glaslyn-BDU interface, section
